@@ -47,9 +47,9 @@ budget of 450 ps, in addition to the 1,000 ps AXI4-Lite budget on
 
 The divider runs freely. Neither reset alone stops or restarts it, so the
 phase that you have aligned to stays the same across either reset. While both
-resets are asserted together the divider is held with its gate open, and
-``clk_axi`` then runs at the core rate. When either reset is released the
-divider starts toggling again.
+resets are asserted together the divider is held with its gate open,
+``clk_axi`` then runs at the core rate, and ``axil_phase`` is held at 0.
+When either reset is released the divider starts toggling again.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -83,13 +83,15 @@ While the logic behind a port is in reset, that port accepts nothing: in the
 core domain ``core_req_ready`` and ``acc_rsp_ready`` are low and
 ``core_wb_valid`` and ``acc_req_valid`` are low, and in the AXI4-Lite domain
 ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
-``axil_rvalid`` are low. ``rst_n`` is registered twice before it reaches the
-tiles, so the core-domain logic enters and leaves reset two ``clk`` cycles
-after ``rst_n`` falls and rises; a transfer in those two cycles after the
-fall completes normally or is lost with the reset, and the order is free.
-The first ``core_req_ready`` after the release can be high in the third
-``clk`` cycle after ``rst_n`` is sampled high, provided ``CONTROL.enable`` is
-set.
+``axil_rvalid`` are low. ``rst_n`` is registered twice in the top and once
+more in each tile. Count the ``clk`` edge at which ``rst_n`` is first sampled
+low as edge 0: the top's core-domain logic is in reset from edge 2 and the
+tiles from edge 3, and every core-domain port is quiet after edge 3. A
+transfer at edges 1 to 3 either completes normally or is lost with the reset,
+and which one is free. Release follows the same count: after ``rst_n`` is
+first sampled high at edge 0, ``core_req_ready`` and ``acc_rsp_ready`` can be
+high after edge 3 at the earliest (``core_req_ready`` only when
+``CONTROL.enable`` is set).
 
 After ``axil_aresetn`` alone, ``CONTROL.enable`` is 0, so every
 ``core_req_ready`` is low until software has written the routing table and

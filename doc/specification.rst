@@ -1,0 +1,675 @@
+Masbate-HDU specification
+=========================
+
+Masbate-HDU is the eBPF helper-call dispatch unit of an XDP offload NIC. It
+takes helper calls from the 32 packet cores, sends each call to one of three
+shared accelerators (checksum difference, timestamp and redirect) and returns
+the 64-bit result to the calling thread. The block is built in ASAP7 at
+893 MHz as eight identical hardened tiles (``hdu_tile``) and a top level
+(``hdu_top``). The top holds the crossbars, the allocator, the routing table
+and the AXI4-Lite register file. About 206,000 cells are placed
+(8 x 23,500 in the tiles and 18,400 of the top's own), of which about 41,900
+are unique.
+
+The ports, the register map and the outcome of each case in which requests
+meet are given in *Masbate-HDU interface*. This document gives the
+architecture behind them, and the sizes and budgets that the implementation
+is built to.
+
+.. list-table:: Levels and names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels (sign-off configurations)
+     - ``hdu_tile``, ``hdu_top``
+   * - Tile instances
+     - ``u_tile0`` to ``u_tile7``, instantiated by name. Tiles 0 to 3 form
+       the north row from west to east, tiles 4 to 7 the south row.
+   * - Sizing parameter
+     - ``CALLS_IN_FLIGHT``, planned at 16, accepted from 8 to 20
+   * - Clocks
+     - ``clk`` (1.1198 ns), ``clk_axi`` (generated, divide by 2,
+       2.2396 ns), ``scan_clk`` (port ``clk`` in shift mode, 10 ns)
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets
+     - ``rst_n`` (core domain), ``axil_aresetn`` (AXI4-Lite domain), both
+       active low and synchronous
+
+Units
+-----
+
+Tile t serves cores 4t to 4t+3. It contains the following units.
+
+* Call assembly, one per core port. It holds the three beats, checks the
+  reserved field and the helper ID range, looks the helper ID up in the
+  tile's copy of the routing table (16 entries of ``{valid, port[1:0],
+  helper_id[13:0]}``) and starts a timeout counter when the last beat is
+  accepted. A malformed or unrouted call completes here.
+* A weighted fair arbiter across the four core ports, with per-core weights
+  from the register file.
+* The call table of ``CALLS_IN_FLIGHT`` slots. Each slot holds its state,
+  thread, core port, helper ID, generation, timeout counter and a 64-bit
+  result, and the table has three result write ports.
+* The outbound tagger, which is the output register ``{slot, generation,
+  helper_id, args}`` together with the granted port.
+* Return tag match and writeback. Three return lanes are matched against
+  slot and generation, and one writeback arbiter per core port also takes
+  the calls that complete in call assembly.
+
+The top contains eight column registers (one beside each tile), the
+allocator, the 8-to-3 request crossbar, the 3-to-8 return crossbar, the
+register file and the clock divider. The request crossbar is built as three
+AND-OR lanes, one per accelerator port, each ending in a credit-counted
+output FIFO at the east edge. The return crossbar is three lanes that are
+broadcast west to all tiles. The register file holds the master routing
+table, ``TIMEOUT``, the weights, ``CONTROL`` and the event counters. Each
+routing-table write is broadcast to the eight copies in the tiles. Software
+reads the master table only.
+
+Formats
+-------
+
+Calls, writebacks, accelerator requests and responses have the formats given
+in *Masbate-HDU interface*. Inside the block, a tile sends and receives the
+7-bit tag ``{slot[4:0], generation[1:0]}``. The top prepends the tile number
+of the column register that carries the call, and it decodes the tile field
+of a response into the ``return_valid`` bit of that tile. The eight tiles
+therefore stay identical. The 5-bit slot field allows up to 32 slots, which
+covers the accepted range of ``CALLS_IN_FLIGHT``.
+
+Request path
+------------
+
+The table follows one call without contention. Cycle 0 is the cycle in which
+the last beat is accepted, and each row names what is loaded at the end of
+that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Action
+   * - 0
+     - Tile, call assembly
+     - Beat 2 is accepted into the assembly register. The route was looked
+       up when beat 0 was accepted, and the timeout counter starts.
+   * - 1
+     - Tile and allocator
+     - The tile's ``alloc_request`` reaches the allocator at the strip
+       centre. The three arbiters grant and update their pointers, and the
+       grant is registered in the tile.
+   * - 2
+     - Tile, issue
+     - The weighted fair arbiter picks one of the candidates for the granted
+       port, a slot is allocated and the output register is loaded.
+   * - 3
+     - Top, column register
+     - The call is registered in the strip beside its tile.
+   * - 4
+     - Top, request lane
+     - The AND-OR lane of the granted port writes the call into that port's
+       output FIFO at the east edge.
+   * - 5
+     - Accelerator port
+     - ``acc_req_valid`` is high with the call.
+
+The path takes five cycles against the limit of six. The sixth cycle is kept
+as a spare register stage for the request lane, to be used if placement
+shows that the lane cannot cross the strip in one cycle.
+
+No stage between the grant and the port can stall. Each port therefore has
+an output FIFO, and its arbiter grants only against a count of free FIFO
+entries (credits). A call granted in cycle g is written into the FIFO at the
+end of cycle g+3 and can leave in cycle g+4, and the allocator sees the
+freed entry in cycle g+5. A grant thus holds its credit for five cycles,
+and with five entries and five credits a port can still take a call in
+each cycle. With the spare lane stage in use, the depth and the credit count
+become six. When ``acc_req_ready`` falls, the calls already granted collect
+in the FIFO and none is lost.
+
+Return path
+-----------
+
+Cycle 0 is the cycle in which the response is accepted at the accelerator
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Action
+   * - 0
+     - Top, east edge
+     - The response is registered at the east edge.
+   * - 1
+     - Top, return lane
+     - ``{tag, result}`` is broadcast west on the lane of its port. The tile
+       named by the tag field registers it.
+   * - 2
+     - Tile, writeback
+     - The tag is matched against slot and generation. If the core's
+       writeback register is free, the result is loaded into it and the
+       slot is freed. Otherwise the result is written into the slot.
+   * - 3
+     - Core port
+     - ``core_wb_valid`` is high with the result.
+
+A tile takes up to three responses a cycle, one from each lane, so
+``acc_rsp_ready`` is high whenever the core domain is out of reset. When
+three results for one core arrive together, one goes straight to the
+writeback register and the other two follow from their slots in cycles 4
+and 5, which meets the limit of five. The writeback arbiter must give a
+result that arrives on a lane a direct path into a free writeback register
+to keep this latency.
+
+Call table
+----------
+
+A slot is allocated when a call is issued and freed when its result moves
+into the writeback register, which holds the thread and the value itself.
+The generation of a slot advances at every allocation. A call carries the
+timeout counter that it started in call assembly into its slot, and the
+timeout counts from its last beat.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Counted in ``HELD``
+   * - Free
+     - Available for the next issue.
+     - no
+   * - In flight
+     - Issued and waiting for its response.
+     - no
+   * - Result held
+     - A result waits for the core's writeback register.
+     - no
+   * - Timed out, pending writeback
+     - The timeout expired. -ETIMEDOUT waits for the writeback register, and
+       the slot waits for the late response.
+     - yes
+   * - Timed out, held
+     - -ETIMEDOUT has been written back. The slot waits for the late
+       response.
+     - yes
+
+.. list-table:: Slot transitions
+   :header-rows: 1
+
+   * - From
+     - Event
+     - To
+   * - Free
+     - A granted call is issued into the slot.
+     - In flight
+   * - In flight
+     - On-time response, writeback register free
+     - Free (the result goes to the writeback register)
+   * - In flight
+     - On-time response, writeback register busy
+     - Result held
+   * - In flight
+     - Timeout expires with no response in the same cycle
+     - Timed out, pending writeback
+   * - Result held
+     - The result moves into the writeback register.
+     - Free
+   * - Timed out, pending writeback
+     - -ETIMEDOUT moves into the writeback register.
+     - Timed out, held
+   * - Timed out, pending writeback
+     - Late response (dropped and counted in ``COUNT_LATE``)
+     - Result held, with -ETIMEDOUT as the result
+   * - Timed out, held
+     - Late response (dropped and counted in ``COUNT_LATE``)
+     - Free
+   * - Any
+     - ``rst_n``
+     - Free
+
+When a response and the expiry of its slot fall in the same cycle, the
+response wins and the thread gets the result. A response whose generation
+differs from the slot's, or that names a slot that is free or already holds
+a result, is a stray. It is dropped, counted in ``COUNT_STRAY``, and leaves
+the slot as it was. ``COUNT_TIMEOUT`` counts a -ETIMEDOUT when it is loaded
+into a writeback register, whether it comes from the call table or from call
+assembly.
+
+Because a timed-out slot stays out of the free pool until its late response
+arrives, a tag is never live twice, however often one slot times out. The
+2-bit generation alone could not guarantee that, since it wraps after four
+allocations.
+
+A slot counts against the core port that issued its call from issue until
+its result or its -ETIMEDOUT moves into the writeback register. A slot that
+is timed out and held no longer counts, because its thread has been
+answered. One core port may hold at most ``CALLS_IN_FLIGHT`` - 3 counted
+slots (13 at the planned size). A core that holds ``core_wb_ready`` low then
+cannot take the slots of the other three.
+
+Issue and the request vector
+----------------------------
+
+A tile requests port p (``alloc_request[p]``) when it has an assembled call
+for port p from a core port below its slot cap, and a free slot remains
+after the issue that the registered grant is making in the same cycle. The
+candidate that the registered grant is issuing is left out of the vector.
+Without these two exclusions, a tile with one free slot and two ready cores
+would be granted twice.
+
+A grant always issues a call, because the allocator has already taken a credit
+for it. A call in assembly whose timeout expires in cycle t therefore drops
+its request in cycle t. A grant registered at the end of cycle t-1 can still
+pick it in cycle t, and the call is then issued. It keeps its expired
+counter and times out in the call table at once, and its slot waits for
+the late response. Only if no grant took it does the call complete with
+-ETIMEDOUT from call assembly, in cycle t+1.
+
+Allocator
+---------
+
+The allocator sits at the strip centre and holds three round-robin arbiters,
+one per accelerator port. Each arbiter has a pointer that names the tile
+with the highest priority, and after a grant the pointer moves to the tile
+after the one granted. In each cycle the arbiters are evaluated one after
+another, in a port order that rotates each cycle (0, 1, 2, then 1, 2, 0,
+then 2, 0, 1). An arbiter skips the tiles that an earlier port has already
+granted in that cycle, and a tile therefore gets at most one grant a cycle.
+An arbiter grants only while its credit count is above zero. Grant and
+pointer update happen in the same cycle.
+
+The rotation alone can starve a tile. When an arbiter finds that the
+requesting tile its pointer selects has already been granted by an earlier
+port, it grants the next requesting tile but keeps its pointer on the
+skipped tile, and it is marked. A marked port goes first in the order of
+the following cycles, the oldest mark first, ahead of the rotating order.
+The mark is cleared when the port grants that tile or the tile drops its
+request to that port. The order is computed from the registered marks at
+the end of the previous cycle, and the rule adds only the order select to
+the allocation loop.
+
+A port that is skipped again while marked keeps the age of its first mark,
+and marks set in the same cycle keep the order in which their ports were
+evaluated.
+
+While a port has credits, a tile that keeps its request to it is granted by
+it within 32 cycles. A mark is served within three cycles of the skip,
+because at most two older marks go ahead of it, so each tile that the
+pointer reaches costs at most four cycles. At most seven tiles stand before
+the waiting tile, which gives 8 x 4 = 32 cycles.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` enters at the southwest corner. ``clk_axi`` is ``clk`` through a
+clock gate (``hdu_clock_gate``) whose enable is a divider register that
+toggles each ``clk`` cycle. Its rising edges therefore coincide with
+alternate rising edges of ``clk``, and paths between the two clocks are
+timed as one clock family.
+
+The divider runs freely. Neither reset alone stops it, and the phase that
+the NIC has aligned to stays the same across either reset. The divider is
+reset only while both resets are asserted. It then holds the gate open,
+which lets the AXI4-Lite domain see core-rate edges at power-up and take
+its synchronous reset. ``axil_aresetn`` passes through two ``clk_axi``
+registers. The first feeds the divider's reset condition and the second is
+the reset of the AXI4-Lite domain. The short first period after a joint
+reset thus falls while that domain is still in reset, and the first period
+that the domain sees out of reset is two core periods long.
+
+``axil_phase`` is a ``clk`` register that toggles at each ``clk`` edge that
+the divider's gate passes, that is at each ``clk_axi`` edge. The NIC
+samples it at core rate, and it is therefore timed on ``clk`` with an output
+budget of 450 ps in addition to the 1,000 ps AXI4-Lite budget on
+``clk_axi``. The 1,000 ps
+budget alone would let the new value arrive after the next ``clk`` edge on a
+slow part and before it on a fast part. When the NIC first sees a new value
+at a ``clk`` edge, the next ``clk`` edge is a ``clk_axi`` edge. While the
+divider is held by a joint reset, ``axil_phase`` is held at 0, and the NIC
+must align to it after the joint reset has ended.
+
+``rst_n`` is registered twice in the top, and each tile registers it once
+more. It resets the tiles, the column registers, the allocator, the credit
+counters, the output FIFOs, the return lanes and the event counters. It
+leaves the register file, the routing-table copies and the divider alone.
+The copies and the path that writes them are reset only by the AXI4-Lite
+domain, and a table write during ``rst_n`` still reaches them. The
+accelerators and the call and writeback interfaces of the packet cores must
+be reset with ``rst_n`` as well (see *Masbate-HDU integration notes*).
+
+``axil_aresetn`` alone resets the register file, the master routing table
+and the copies. ``CONTROL.enable`` then reads 0, which holds all
+``core_req_ready`` bits low until software has written the table and set
+``enable`` again. No call is accepted while the table behind it is in
+reset. Calls already assembled, issued or held go on and complete with the
+reset values of ``TIMEOUT`` and the weights.
+
+The minimum reset lengths are given in *Masbate-HDU interface*, section
+Reset behaviour. They are set against the longest path that each reset must
+clear, counted in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Longest path to clear
+     - Edges needed
+     - Minimum
+   * - ``rst_n`` alone
+     - Two top registers, the tile register, then one edge in the tile
+       logic
+     - 4 ``clk``
+     - 8 ``clk``
+   * - ``axil_aresetn`` alone
+     - Two ``clk_axi`` registers, then one edge in the register file
+     - 3 ``clk_axi``
+     - 8 ``clk_axi``
+   * - Both
+     - ``rst_n`` through two registers and ``axil_aresetn`` through the
+       first ``clk_axi`` register, one edge to reset the divider, then the
+       second register and one edge in the register file at core rate
+     - 5 ``clk``
+     - 8 ``clk`` together, then each its own minimum
+
+In ``func`` mode ``clk`` and ``clk_axi`` run and ``scan_en`` is 0. In
+``shift`` mode ``scan_en`` is 1, all clock gates pass the clock through
+their test enable (the divider's gate included), both resets are held inactive
+by case analysis, and the tester drives ``clk`` at up to 100 MHz,
+asynchronous to the functional clocks. ``CONTROL.gate_override`` holds all
+gates open in ``func`` mode for the power-virus run.
+
+Scan
+----
+
+The design has full scan. Flops are mapped to scan flops after the
+floorplan and stitched by location after global placement, in chains of
+about 1,000 flops. A tile has about 4,100 flops in four chains. The top has
+about 8,800 in eight chains, mainly the output FIFOs (3 x 5 x 344 = 5,160)
+and the column registers (8 x 344 = 2,752). That makes 40 chains, whose
+ports are all on the west edge. ``scan_en`` is driven through a buffer tree.
+
+Floorplan
+---------
+
+The tiles are square and start at 60% utilization. Their cell area is
+estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area each
+     - Area
+   * - Scan flops
+     - 4,100
+     - 0.36 um\ :sup:`2`
+     - 1,476 um\ :sup:`2`
+   * - Other cells
+     - 19,400
+     - 0.085 um\ :sup:`2`
+     - 1,649 um\ :sup:`2`
+   * - Tile
+     - 23,500
+     -
+     - 3,125 um\ :sup:`2`
+
+At 60% the tile needs 3,125 / 0.6 = 5,208 um\ :sup:`2`, a square of 72.2 um,
+which is rounded up to 73 um. The tile routes signals on M1 to M5 and its
+power grid ends on M6. Its core pins are on the edge that faces its cores,
+and everything else is on the edge that faces the strip. Pins sit on M3 and
+M5, whose 36 nm and 48 nm pitches give 48.6 tracks per um, or about 3,550
+over a 73 um edge. North-row tiles are the south-row master mirrored about
+the x axis.
+
+.. list-table:: Tile pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Pins
+   * - Core-facing
+     - four call ports (4 x 130) and four writeback ports (4 x 74)
+     - 816
+   * - Strip-facing
+     - allocation (6), issue (344), return lanes (216), configuration (34),
+       table writes (23), events (12), ``clk`` and ``rst_n`` (2), scan (9)
+     - 646
+   * - East and west
+     - none
+     - 0
+
+The core-facing edge uses 23% of its pin tracks and the strip-facing edge
+18%.
+
+The strip between the rows is sized by its horizontal wiring. At the east
+end it carries the three request lanes (3 x 344 = 1,032 wires), the three
+return lanes (3 x 74 = 222) and the configuration and table-write broadcast
+(57), which comes to 1,311 wires. M4 (48 nm pitch) and M6 (64 nm pitch)
+give 36.5 horizontal tracks per um, and at 60% use the strip needs
+1,311 / (36.5 x 0.6) = 60 um.
+
+.. list-table:: Block size
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size
+   * - Width
+     - west band 8 um, four tiles 4 x 73 um, three channels 3 x 6 um, east
+       band 22 um
+     - 340 um
+   * - Height
+     - south band 4 um, south row 73 um, strip 60 um, north row 73 um, north
+       band 4 um
+     - 214 um
+
+The west band carries the clock trunk, ``rst_n`` and the scan ports. The
+east band fans the lanes out to the accelerator and AXI4-Lite pins, and the
+north and south bands hold the core port buffers. Plain channels stay
+within 10 um. The tile pitch is 79 um across and 133 um between the rows.
+
+.. code-block:: text
+
+    north edge: cores 0-15
+    [ tile 0 ][ tile 1 ][ tile 2 ][ tile 3 ] |
+    [ strip: column registers, allocator, lanes, FIFOs ] | east band
+    [ tile 4 ][ tile 5 ][ tile 6 ][ tile 7 ] |
+    south edge: cores 16-31, clock at the southwest corner
+
+The allocator sits at the strip centre. The output FIFOs (about 5,200 flops)
+and the register file sit at the east end of the strip. The top routes
+signals up to M7, and M8 and M9 carry power only.
+
+Timing budgets
+--------------
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV and 34 ps uncertainty. Hold
+is met at SS and FF with 8 ps uncertainty.
+
+.. list-table:: Block ports
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - Core call and writeback
+     - ``clk``
+     - 450 ps
+   * - Accelerator request and response
+     - ``clk``
+     - 560 ps
+   * - AXI4-Lite
+     - ``clk_axi``
+     - 1,000 ps
+   * - ``axil_phase`` (output)
+     - ``clk`` and ``clk_axi``
+     - 450 ps on ``clk``, 1,000 ps on ``clk_axi``
+
+All tile ports are registered inside the tile except ``alloc_request`` and
+``alloc_grant``. Of the 1,119.8 ps period, 34 ps go to uncertainty, which
+leaves 1,085.8 ps to share between the tile and the top.
+
+.. list-table:: Tile boundary budgets
+   :header-rows: 1
+
+   * - Tile pins
+     - Budget at the pin
+     - Inside the tile
+     - Outside the tile
+   * - Core call and writeback
+     - 500 ps in and out
+     - 585.8 ps
+     - 450 ps outside the block, 50 ps for the band buffer and wire
+   * - Other registered pins
+     - 600 ps in and out
+     - 485.8 ps
+     - 600 ps for the top's register and up to about 300 um of lane
+   * - ``alloc_request``
+     - valid 300 ps after the edge
+     - 300 ps
+     - 520 ps shared with the grant
+   * - ``alloc_grant``
+     - arrives up to 820 ps after the edge
+     - 265.8 ps
+     -
+
+The registered pins give the top the larger share because the return lanes,
+the configuration and the event counts run along the strip, while the tile
+side is a register close to the pin. The allocation loop runs from the
+tile's registers through ``alloc_request``, half the strip, the three chained
+arbiters, half the strip back and ``alloc_grant`` into the tile's grant
+register. A corner tile's pins lie about 150 um from the strip centre. Each
+crossing is budgeted at 100 ps, an estimate from the kit's M4 and M6
+resistance and capacitance, which leaves 320 ps of the top's 520 ps for the
+three arbiters and the credit check. With RVT cells the loop was estimated at
+about 1,165 ps against the 1,119.8 ps period, so the allocator is built of
+LVT or SLVT cells. The placed figure for the loop is to be taken from the run
+records.
+
+Clock tree
+----------
+
+The trunk runs from the corner pin up the west band to the strip and then
+along the strip centre, where an H-tree feeds the eight tile clock pins (at
+the middle of each strip-facing edge) and the register groups of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at the slow corner
+     - Budget
+     - Limit
+   * - Corner pin to a tile clock pin
+     - 400 ps
+     -
+   * - Tile clock pin to a tile flop
+     - 180 ps
+     -
+   * - Corner pin to any ``clk`` flop
+     - 580 ps
+     - 595 ps
+   * - Corner pin to any ``clk_axi`` flop
+     - 580 ps plus up to 134 ps for the divider's gate and the register
+       file's branch
+     - 714 ps
+
+The top's own registers are balanced to the tile's internal latency, and
+flat timing checks the result. Skew is held to 100 ps over all registers of
+each clock and 80 ps inside a tile. Because a tile may use its full 80 ps,
+the eight tile clock pins must be balanced within 20 ps of each other and
+the top's registers must fall inside the tiles' latency range.
+
+Power grid and IR drop
+----------------------
+
+Bumps on a 50 um pitch cover the block in a checkerboard of VDD and VSS and
+are the only supply feeds. The power sources in analysis are the bump
+positions on M9. M8 and M9 form the top's mesh, M7 carries straps and
+signals, and the tiles' grids end on M6, where the top joins them.
+
+The limit is 3% per rail at 1.25 times power-virus power, which is
+3 / 1.25 = 2.4% at the virus power used in analysis. Drops at the two levels
+add. The tile gets 0.4% from its M6 pins, and the top 2.0% from the bumps
+to the tile pins. In the checkerboard the bumps of one rail are
+50 x 1.41 = 71 um apart. Each bump is therefore modeled as feed points
+spread over its pad on the M9 straps, and the M8 and M9 straps are sized for
+the top's share from the first grid. The tile pitch (79 um and 133 um) is
+not a multiple of 50 um, and each of the eight placements sees a different
+bump alignment. The tile is therefore analyzed at all eight placements for
+VDD and VSS. Hot spots under clustered clock buffers are cleared by
+spreading those buffers and adding straps and vias, and the IR maps are kept
+from before and after the repair.
+
+Threshold voltages
+------------------
+
+Cells are RVT by default. LVT and SLVT cells are used where timing needs
+them, mainly in the allocator. At each level SLVT cells must stay at or
+below 35% of the cells. The measured mix is to be filled in from the run
+records.
+
+Throughput and sizing
+---------------------
+
+The three accelerator ports must each take a call in at least 95% of cycles
+over the sustained workload, which is 2,850 calls per 1,000 cycles in all.
+A slot is held from issue to the writeback register, which is the
+accelerator latency plus five cycles (three from issue to the port, two from
+the response to the writeback register). At three calls a cycle over eight
+tiles and a 30-cycle average latency, a tile needs on average
+3 / 8 x (30 + 5) = 13.1 slots. Random targets and a latency spread of 1 to
+59 cycles push single tiles above that, and a cycle-level estimate of the
+architecture gave 2.89 calls a cycle at 16 slots and 2.86 at 14.
+``CALLS_IN_FLIGHT`` is therefore planned at 16. If the measured figure falls
+short, a second assembled-call register per core port is added, which the
+same estimate put at 2.94 calls a cycle.
+
+.. note::
+
+   The synthesis count of the first run sets ``CALLS_IN_FLIGHT``, but not
+   below the value that meets 2,850 calls per 1,000 cycles. The chosen value
+   is to be filled in here from the run records.
+
+Verification plan
+-----------------
+
+One self-checking top-level testbench with a transaction-level reference
+model is written from this specification and *Masbate-HDU interface* by an
+engineer other than the RTL's author. The tile is tested where it stands,
+through the top. The testbench runs on the RTL and on the netlists. The call
+and tag protocol (issue, out-of-order response, timeout, late response and
+slot reuse) is model-checked before its RTL is written, and each
+counterexample becomes a directed case. The planned runs are:
+
+* the sustained workload, a uniform helper mix over the three ports with a
+  30-cycle average accelerator latency, which prints
+  ``FIGURE dispatch_per_kcycle N`` for the calls accepted per 1,000 cycles
+  once warmed up,
+* the power-virus run, in which all 32 cores issue calls back to back with
+  random arguments, all accelerator ports accept and return in each cycle
+  and ``CONTROL.gate_override`` is set, and which gives the activity for
+  power and IR analysis,
+* one directed case or run for each finding in *Masbate-HDU design review*,
+  as named in its table,
+* resets, each alone and both together, at the minimum length, from a random
+  start state, in mid-traffic and in each cycle of a transfer between
+  ``clk`` and ``clk_axi``, with an access in the first cycle after each
+  reset ends,
+* test vectors kept in ``tests/cases/``, a scan shift simulation through
+  each chain, and a four-state simulation in which no control output is
+  unknown after reset.
+
+None of these runs has been made yet. Their results go into the run
+records.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet.
