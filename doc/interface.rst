@@ -350,10 +350,50 @@ arrives or ``rst_n``. ``HELD`` counts such slots.
 AXI4-Lite register file
 -----------------------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``axil_awaddr[11:0]``, ``axil_awvalid``
+     - in
+     - write address
+   * - ``axil_awready``
+     - out
+     -
+   * - ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``
+     - in
+     - write data
+   * - ``axil_wready``
+     - out
+     -
+   * - ``axil_bresp[1:0]``, ``axil_bvalid``
+     - out
+     - write response
+   * - ``axil_bready``
+     - in
+     -
+   * - ``axil_araddr[11:0]``, ``axil_arvalid``
+     - in
+     - read address
+   * - ``axil_arready``
+     - out
+     -
+   * - ``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid``
+     - out
+     - read data
+   * - ``axil_rready``
+     - in
+     -
+
 The AXI4-Lite port has 12-bit addresses and 32-bit data, with no ``PROT``
 signals. A write needs ``axil_awvalid`` and ``axil_wvalid`` together; both are
-accepted in one cycle. One write and one read can be outstanding.
-``axil_wstrb`` selects bytes. An address that is not in the map reads 0 and
+accepted in one cycle, and the ready signals are registered, so they rise
+at the earliest one ``clk_axi`` cycle after the valid signals. ``axil_bvalid``
+rises two ``clk_axi`` cycles after the write is accepted. Addresses are
+decoded on all 12 bits, so an unaligned address answers SLVERR. One write
+and one read can be outstanding. ``axil_wstrb`` selects bytes. An address that is not in the map reads 0 and
 answers SLVERR (``2'b10``); writes to it change nothing and answer SLVERR.
 Other accesses answer OKAY. Writes to read-only registers change nothing and
 answer OKAY.
