@@ -1,0 +1,32 @@
+# Top shift constraints, in ps and fF
+
+# Tester clock
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 34 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan_en high while shifting. This selects the chains and opens every clock gate, the
+# divider's too, so the clk_axi registers shift on scan_clk.
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold both resets inactive, as the tester keeps them while shifting.
+set_case_analysis 1 [get_ports {rst_n axil_aresetn}]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Tester timing
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set data_inputs [get_ports {core_* acc_* axil_* scan_in*} -filter "direction == input && name != axil_aresetn"]
+set_input_delay {*}$outside -max 2000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,54 @@
+# Tile sign-off configuration
+include = "signoff/hdu_tile.limits.toml"
+design = "designs/hdu_tile.json"
+
+[files]
+synth = "build/hdu_tile/synth.v"
+def = "build/hdu_tile/final.def"
+gds = "build/hdu_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hdu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdu_tile_shift.sdc"]
+
+# Tile port budgets, from the specification's floorplan and clocking
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[power]
+workload = "test=virus"

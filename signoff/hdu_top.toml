@@ -1,0 +1,48 @@
+# Top sign-off configuration
+include = ["signoff/hdu_top.limits.toml", "signoff/hdu_top_bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/hdu_top/synth.v"
+def = "build/hdu_top/final.def"
+gds = "build/hdu_top/final.gds"
+
+[[macro]]
+name = "hdu_tile"
+lef = "build/hdu_tile/hdu_tile.lef"
+gds = "build/hdu_tile/final.gds"
+lib = { slow = "build/hdu_tile/hdu_tile_ss.lib", typical = "build/hdu_tile/hdu_tile_tt.lib", fast = "build/hdu_tile/hdu_tile_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hdu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdu_top_shift.sdc"]
+
+# Ports that the specification gives no budget, and drivers and loads for all
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[power]
+workload = "test=virus"
