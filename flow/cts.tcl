@@ -1,0 +1,37 @@
+# Clock tree
+
+source flow/load.tcl
+load_stage $::env(RESULTS_DIR)/5_scan_stitch.odb
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Build the level's own trunk, which names the nets left to the tree builder
+set clock_nets {}
+if {$::env(CLOCK_TRUNK_TCL) ne ""} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+
+# Build the tree at the slow corner
+set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW)]
+if {[llength $clock_nets] > 0} {
+  lappend tree_options -clk_nets $clock_nets
+}
+clock_tree_synthesis {*}$tree_options
+
+# Time against the tree and report it before repair
+constrain_built_tree
+estimate_parasitics -placement
+report_clock_tree 6_cts_tree
+
+# Repair limits, setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_tree 6_cts
+report_corner_timing 6_cts
+save_stage 6_cts

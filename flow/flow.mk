@@ -1,0 +1,161 @@
+# Physical flow through global placement
+
+FLOW_GOALS = floorplan pdn scan_swap scan_stitch place picture check check-cases cts global_route route final gds pictures
+FLOW_GOALS_hdu_tile = $(FLOW_GOALS) views
+FLOW_GOALS_hdu_top = $(FLOW_GOALS) bumps
+FLOW_MAKE = $(MAKE) -f flow/flow.mk --no-print-directory
+
+ifeq ($(LEVEL),)
+
+# Level targets, such as hdu_tile-place or hdu_top-check
+define level_goal
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	@$$(FLOW_MAKE) LEVEL=$(1) $(2)
+endef
+$(foreach level,hdu_tile hdu_top,$(foreach goal,$(FLOW_GOALS_$(level)),$(eval $(call level_goal,$(level),$(goal)))))
+
+else
+
+ifeq ($(origin PNR),undefined)
+include tools/tools.mk
+endif
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+# Kit
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIB_FILES = $(call corner_libs,SS)
+export PLACE_SITE = asap7sc7p5t
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+export ADDITIONAL_LEFS =
+export ADDITIONAL_LIBS =
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export NUM_CORES = 4
+
+include flow/$(LEVEL).mk
+
+B ?= build/$(LEVEL)
+export RESULTS_DIR = $(B)
+COMMON = flow/flow.mk flow/$(LEVEL).mk flow/load.tcl $(SET_RC_TCL)
+
+# Stages rebuild when the content of their inputs changes, not their dates
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+define run_stage
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "== $(LEVEL) $(1)"
+	@start=$$(date +%s); \
+	$(3) $(PNR) $(2) < /dev/null > $(B)/logs/$(1).log 2>&1; status=$$?; \
+	echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(B)/logs/times.txt; \
+	grep -E "^(cells|core|tile|block|allocator|swapped|stitching|chain|trunk|[0-9]_[a-z_]+: |views_[a-z]+: )" $(B)/logs/$(1).log; \
+	test $$status -eq 0 || { tail -20 $(B)/logs/$(1).log; exit 1; }
+	@test -s $@ || { echo "$(LEVEL) $(1) wrote no $@"; exit 1; }
+endef
+
+.PHONY: floorplan pdn scan_swap place views picture bumps check check-cases cts global_route route final gds pictures FORCE
+FORCE:
+
+floorplan: $(B)/1_floorplan.odb
+pdn: $(B)/2_pdn.odb
+scan_swap: $(B)/3_scan_swap.odb
+place: $(B)/5_scan_stitch.odb picture
+scan_stitch: $(B)/5_scan_stitch.odb
+
+$(B)/hash/%: FORCE
+	$(content_hash)
+
+$(B)/hash/1_floorplan: $(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_TCL) flow/pins.tcl $(COMMON) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+$(B)/1_floorplan.odb: $(B)/hash/1_floorplan
+	$(call run_stage,1_floorplan,$(FLOORPLAN_TCL))
+
+$(B)/hash/2_pdn: $(B)/1_floorplan.odb flow/pdn.tcl $(PDN_TCL) $(COMMON)
+$(B)/2_pdn.odb: $(B)/hash/2_pdn
+	$(call run_stage,2_pdn,flow/pdn.tcl)
+
+$(B)/hash/3_scan_swap: $(B)/2_pdn.odb flow/scan_swap.tcl $(COMMON)
+$(B)/3_scan_swap.odb: $(B)/hash/3_scan_swap
+	$(call run_stage,3_scan_swap,flow/scan_swap.tcl)
+
+$(B)/hash/4_place: $(B)/3_scan_swap.odb flow/place.tcl $(SDC_FILE) $(COMMON)
+$(B)/4_place.odb: $(B)/hash/4_place
+	$(call run_stage,4_place,flow/place.tcl)
+
+$(B)/hash/5_scan_stitch: $(B)/4_place.odb flow/scan_stitch.tcl $(SDC_FILE) $(COMMON)
+$(B)/5_scan_stitch.odb: $(B)/hash/5_scan_stitch
+	$(call run_stage,5_scan_stitch,flow/scan_stitch.tcl)
+
+# Stages from the clock tree on are repaired at the slow and fast corners
+TWO_CORNERS = env FAST_LIB_FILES="$(call corner_libs,FF)" FAST_ADDITIONAL_LIBS="$(FAST_ADDITIONAL_LIBS)"
+
+cts: $(B)/6_cts.odb
+$(B)/hash/6_cts: $(B)/5_scan_stitch.odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/6_cts.odb: $(B)/hash/6_cts
+	$(call run_stage,6_cts,flow/cts.tcl,$(TWO_CORNERS))
+
+global_route: $(B)/7_global_route.odb
+$(B)/hash/7_global_route: $(B)/6_cts.odb flow/global_route.tcl $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/7_global_route.odb: $(B)/hash/7_global_route
+	$(call run_stage,7_global_route,flow/global_route.tcl,$(TWO_CORNERS))
+
+# Abstract and timing views, one corner a session
+views: $(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib $(B)/$(LEVEL)_ff.lib
+
+$(B)/views.sdc: $(SDC_FILE)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/5_scan_stitch.odb $(B)/views.sdc flow/views.tcl
+	$(call run_stage,views_ss,flow/views.tcl)
+
+$(B)/$(LEVEL)_ff.lib: export LIB_FILES = $(call corner_libs,FF)
+$(B)/$(LEVEL)_ff.lib: export VIEW_CORNER = ff
+$(B)/$(LEVEL)_ff.lib: $(B)/5_scan_stitch.odb $(B)/views.sdc flow/views.tcl
+	$(call run_stage,views_ff,flow/views.tcl)
+
+ifeq ($(LEVEL),hdu_top)
+$(TILE_RESULTS)/hdu_tile.lef $(TILE_RESULTS)/hdu_tile_ss.lib: FORCE
+	@$(FLOW_MAKE) LEVEL=hdu_tile B=$(TILE_RESULTS) views
+
+# Bump feed points for sign-off, taken from the grid as built
+bumps: signoff/hdu_top_bumps.toml
+signoff/hdu_top_bumps.toml: $(B)/2_pdn.odb flow/bumps.py
+	$(PYTHON) flow/bumps.py $(B)/2_pdn.def $@ --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
+endif
+
+# Layout picture, drawn without the supply straps so that the cells show
+picture: $(B)/$(LEVEL)_place.png
+$(B)/$(LEVEL)_place.png: $(B)/5_scan_stitch.odb flow/picture.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(B)/5_scan_stitch.def > $(B)/picture.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/picture.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl < /dev/null > $(B)/logs/picture.log 2>&1 || \
+	  { tail $(B)/logs/picture.log; exit 1; }
+	@echo "picture $@"
+
+# Floorplan and scan check, and its cases on a copy of the placed DEF
+CHECK_CASES = $(shell grep -l 'level = "$(LEVEL)"' tests/cases/floorplan_*.toml)
+
+check: $(B)/5_scan_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --build $(B)
+
+check-cases: $(B)/5_scan_stitch.odb
+	@for case in $(CHECK_CASES); do \
+	  $(PYTHON) scripts/check_floorplan.py --case $$case --build $(B) || exit 1; \
+	done
+
+endif

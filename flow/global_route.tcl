@@ -1,0 +1,33 @@
+# Global route and repair on its parasitics
+
+source flow/load.tcl
+load_stage $::env(RESULTS_DIR)/6_cts.odb 0
+constrain_built_tree
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Route signals and the tree within the level's layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(RESULTS_DIR)/reports/7_global_route.congestion.rpt
+
+# Repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+report_corner_timing 7_global_route_before
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(RESULTS_DIR)/reports/7_global_route.congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_overflow 7_global_route
+report_clock_tree 7_global_route
+report_corner_timing 7_global_route
+save_stage 7_global_route

@@ -1,0 +1,67 @@
+# hdu_tile settings
+
+# Design
+export DESIGN_NAME = hdu_tile
+export SYNTH_NETLIST = build/hdu_tile/synth.v
+export SDC_FILE = constraints/hdu_tile_func.sdc
+
+# Floorplan
+export FLOORPLAN_TCL = flow/hdu_tile_floorplan.tcl
+# The core is square and sized for 60% of the cell area, with every flop
+# counted as its scan twin, in whole rows and sites. The margin leaves room
+# for the pins outside the rows.
+export CORE_UTILIZATION = 60
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 0.54
+export TAPCELL_DISTANCE = 25
+
+# Pins
+# The master is drawn for the south row. Core ports face the cores on the
+# south edge, the strip-facing ports and the clock sit on the north edge.
+export PIN_LAYERS_VERTICAL = M3 M5
+export PIN_LAYERS_HORIZONTAL = M4
+export PIN_SOUTH = core_*
+export PIN_NORTH = alloc_* issue_* return_* config_* table_* event_* held_slots rst_n
+export PIN_WEST = scan_*
+export PIN_CLOCK = clk
+export PIN_CORNER_AVOIDANCE = 1.0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MAX_SUPPLY_LAYER = M6
+
+# Power grid
+export PDN_TCL = flow/hdu_tile_pdn.tcl
+export PDN_CHECK_OPTIONS =
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 0
+export SCAN_NO_CHAIN_END =
+export SCAN_EN_MAX_FANOUT = 24
+export SCAN_LANE_HEIGHT = 4
+
+# Placement
+export PLACE_DENSITY = 0.66
+export REPAIR_TIMING_AT_PLACE = 1
+export TIMING_FOCUS = alloc_request* alloc_grant* core_* issue_*
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree's upper levels run. The tree
+# is held well under the tile's skew budget of 80 ps to leave room for routing.
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_TCL =
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+
+# Timing repair after the tree
+# The hold margin covers the few ps by which hold inside the tile reads
+# worse in flat timing than alone.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# Global route
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = M2-M5 0.25
