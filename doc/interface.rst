@@ -159,10 +159,13 @@ port field is 3, completes with -ENOSYS. Neither kind reaches an accelerator
 or takes a call-table slot. The lookup uses the tile's copy of the table as
 it stands in the cycle in which beat 0 is accepted.
 
-A core port takes at most one call at a time: after beat 2, ``core_req_ready``
-stays low until the call has been issued to an accelerator or has completed
-locally. The tile then takes the next call's beats on consecutive cycles when
-the core offers them.
+A core port holds at most two calls that are not yet issued. While one of its
+two assembly registers is free, the tile takes the next call's beats on
+consecutive cycles when the core offers them. ``core_req_ready`` is low while
+both are occupied, until one of the two calls has been issued to an
+accelerator or has completed locally. The calls of one core port are issued
+in the order in which their last beats were accepted, and each call times out
+from its own last beat.
 
 Writeback port (32 ports)
 -------------------------

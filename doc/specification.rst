@@ -42,11 +42,13 @@ Units
 
 Tile t serves cores 4t to 4t+3. It contains the following units.
 
-* Call assembly, one per core port. It holds the three beats, checks the
-  reserved field and the helper ID range, looks the helper ID up in the
-  tile's copy of the routing table (16 entries of ``{valid, port[1:0],
-  helper_id[13:0]}``) and starts a timeout counter when the last beat is
-  accepted. A malformed or unrouted call completes here.
+* Call assembly, one per core port. It has two assembly registers, so that
+  the core can send its next call while the previous one waits for issue.
+  Each holds the three beats of a call, checks the reserved field and the
+  helper ID range, looks the helper ID up in the tile's copy of the routing
+  table (16 entries of ``{valid, port[1:0], helper_id[13:0]}``) and starts a
+  timeout counter when the last beat is accepted. A malformed or unrouted
+  call completes here.
 * A weighted fair arbiter across the four core ports, with per-core weights
   from the register file.
 * The call table of ``CALLS_IN_FLIGHT`` slots. Each slot holds its state,
@@ -256,20 +258,26 @@ cannot take the slots of the other three.
 Issue and the request vector
 ----------------------------
 
-A tile requests port p (``alloc_request[p]``) when it has an assembled call
-for port p from a core port below its slot cap, and a free slot remains
+Only the older of the two assembled calls of a core port is a candidate for
+issue, so the calls of one core port are issued in the order in which they
+were assembled. A tile requests port p (``alloc_request[p]``) when a core
+port below its slot cap has a candidate for port p, and a free slot remains
 after the issue that the registered grant is making in the same cycle. The
-candidate that the registered grant is issuing is left out of the vector.
-Without these two exclusions, a tile with one free slot and two ready cores
-would be granted twice.
+candidate that the registered grant is issuing is left out of the vector,
+and the younger call of the same core port takes its place if that core port
+stays below its cap after the issue. Without these exclusions, a tile with
+one free slot and two ready cores would be granted twice. Because a core port
+can issue in two cycles running, the cap that the arbiter sees counts the
+issue of the current cycle.
 
 A grant always issues a call, because the allocator has already taken a credit
-for it. A call in assembly whose timeout expires in cycle t therefore drops
-its request in cycle t. A grant registered at the end of cycle t-1 can still
-pick it in cycle t, and the call is then issued. It keeps its expired
-counter and times out in the call table at once, and its slot waits for
-the late response. Only if no grant took it does the call complete with
--ETIMEDOUT from call assembly, in cycle t+1.
+for it. Each assembled call has its own timeout. A call in assembly whose
+timeout expires in cycle t therefore drops its request in cycle t. A grant
+registered at the end of cycle t-1 can still pick it in cycle t, and the
+call is then issued. It keeps its expired counter and times out in the call
+table at once, and its slot waits for the late response. Only if no grant
+took it does the call complete with -ETIMEDOUT from call assembly, in cycle
+t+1.
 
 Allocator
 ---------
@@ -627,9 +635,10 @@ tiles and a 30-cycle average latency, a tile needs on average
 3 / 8 x (30 + 5) = 13.1 slots. Random targets and a latency spread of 1 to
 59 cycles push single tiles above that, and a cycle-level estimate of the
 architecture gave 2.89 calls a cycle at 16 slots and 2.86 at 14.
-``CALLS_IN_FLIGHT`` is therefore planned at 16. If the measured figure falls
-short, a second assembled-call register per core port is added, which the
-same estimate put at 2.94 calls a cycle.
+``CALLS_IN_FLIGHT`` is therefore planned at 16. With one assembly register
+per core port the measured figure fell short, because a core port offered
+only one call at a time. Each core port therefore has a second assembled-call
+register, which the same estimate put at 2.94 calls a cycle.
 
 .. note::
 

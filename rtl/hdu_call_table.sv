@@ -21,6 +21,7 @@ module hdu_call_table
   output logic free_one_next,
   output logic free_two_next,
   output logic [CORES_PER_TILE-1:0] under_cap,
+  output logic [CORES_PER_TILE-1:0] under_cap_two,
 
   input  logic [PORTS-1:0] return_valid,
   input  logic [PORTS*TILE_TAG_BITS-1:0] return_tag,
@@ -75,6 +76,7 @@ module hdu_call_table
   logic [SLOTS-1:0] lowest_free;
   logic [SLOTS-1:0] alloc_select;
   logic [SLOTS-1:0] remaining;
+  logic [SLOTS-1:0] free_after;
   logic [PORTS-1:0] lane_live;
   logic [PORTS-1:0][SLOTS-1:0] hit;
   logic [PORTS-1:0] lane_on_time;
@@ -91,7 +93,7 @@ module hdu_call_table
   logic [SLOTS-1:0][RESULT_BITS-1:0] write_result;
   logic [CORES_PER_TILE-1:0][SLOT_BITS-1:0] count_q;
   logic [CORES_PER_TILE-1:0] release_q;
-  logic [CORES_PER_TILE-1:0] under_cap_q;
+  logic [CORES_PER_TILE-1:0][2:0] below_limit_q;
 
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] vector);
     logic seen;
@@ -142,8 +144,8 @@ module hdu_call_table
   end
 
   // Count free slots for the next request
-  // Slots released this cycle are only counted in the next one.
-  assign remaining = free & ~alloc_select;
+  // Slots released in this cycle count already, and the slot taken by this cycle's issue does not.
+  assign remaining = free_after;
   assign free_one_next = |remaining;
   assign free_two_next = |(remaining & ~lowest(remaining));
 
@@ -302,6 +304,8 @@ module hdu_call_table
       endcase
     end
 
+    assign free_after[slot] = (state_next == FREE);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q[slot] <= FREE;
@@ -359,21 +363,40 @@ module hdu_call_table
 
   // Count slots per core
   // Releases reach the count a cycle late, which only errs on the safe side.
+  // below_limit_q bit k tells that the count is below the cap by more than k.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
       release_q <= '0;
-      under_cap_q <= '0;
+      below_limit_q <= '0;
     end else begin
       release_q <= held_take | direct_take;
       for (int core = 0; core < CORES_PER_TILE; core++) begin
-        count_q[core] <= count_q[core] + SLOT_BITS'(alloc & (alloc_core == 2'(core))) - SLOT_BITS'(release_q[core]);
-        under_cap_q[core] <= (count_q[core] < SLOT_BITS'(CORE_LIMIT));
+        logic [SLOT_BITS-1:0] count_next;
+        count_next = count_q[core] + SLOT_BITS'(alloc & (alloc_core == 2'(core))) - SLOT_BITS'(release_q[core]);
+        count_q[core] <= count_next;
+        for (int margin = 0; margin < 3; margin++) begin
+          below_limit_q[core][margin] <= (count_next < SLOT_BITS'(CORE_LIMIT - margin));
+        end
       end
     end
   end
 
-  assign under_cap = under_cap_q;
+  // Leave room for this cycle's issue
+  // A core may issue in two cycles running, so the cap seen by the next
+  // pick counts the issue being made now. under_cap_two leaves room for
+  // one more issue after that.
+  always_comb begin
+    for (int core = 0; core < CORES_PER_TILE; core++) begin
+      if (alloc & (alloc_core == 2'(core))) begin
+        under_cap[core] = below_limit_q[core][1];
+        under_cap_two[core] = below_limit_q[core][2];
+      end else begin
+        under_cap[core] = below_limit_q[core][0];
+        under_cap_two[core] = below_limit_q[core][1];
+      end
+    end
+  end
 
   // Count events
   always_comb begin

@@ -9,6 +9,7 @@ module hdu_core_arbiter
   output logic [PORTS-1:0] alloc_request,
 
   input  logic [CORES_PER_TILE-1:0][PORTS-1:0] request_next,
+  input  logic [CORES_PER_TILE-1:0][PORTS-1:0] follow_next,
   input  logic [CORES_PER_TILE-1:0][PORTS-1:0] issuable_next,
   input  logic [CORES_PER_TILE-1:0][WEIGHT_BITS-1:0] weights,
   input  logic free_one_next,
@@ -26,6 +27,8 @@ module hdu_core_arbiter
   logic [PORTS-1:0][1:0] pointer_next;
   logic [PORTS-1:0][WEIGHT_BITS-1:0] run_q;
   logic [PORTS-1:0][WEIGHT_BITS-1:0] run_next;
+  logic [PORTS-1:0] any_request;
+  logic [PORTS-1:0][PORTS-1:0] request_after;
   logic [PORTS-1:0] request_next_cycle;
   logic [PORTS-1:0] request_q;
 
@@ -51,26 +54,38 @@ module hdu_core_arbiter
 
   // Request vector
   // Build next cycle's request for every grant that can arrive now, so that
-  // alloc_request leaves straight from a register. A grant for port p takes
-  // one call and one slot, so p then needs a second requesting core and a
-  // second free slot.
+  // alloc_request leaves straight from a register. A grant for port g issues
+  // the head call of the core picked for g, whose second call then becomes
+  // its head, and takes one slot, so a second free slot is needed.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      logic any_request;
-      logic two_requests;
-      any_request = 1'b0;
-      two_requests = 1'b0;
+      any_request[port] = 1'b0;
       for (int core = 0; core < CORES_PER_TILE; core++) begin
-        two_requests = two_requests | (any_request & request_next[core][port]);
-        any_request = any_request | request_next[core][port];
+        any_request[port] = any_request[port] | request_next[core][port];
+      end
+
+      for (int granted = 0; granted < PORTS; granted++) begin
+        request_after[granted][port] = 1'b0;
+        for (int core = 0; core < CORES_PER_TILE; core++) begin
+          request_after[granted][port] = request_after[granted][port]
+              | (pick_next[granted][core] ? follow_next[core][port] : request_next[core][port]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic granted_request;
+      granted_request = 1'b0;
+      for (int granted = 0; granted < PORTS; granted++) begin
+        granted_request = granted_request | (alloc_grant[granted] & request_after[granted][port]);
       end
 
       if (alloc_grant == '0) begin
-        request_next_cycle[port] = free_one_next & any_request;
-      end else if (alloc_grant[port]) begin
-        request_next_cycle[port] = free_two_next & two_requests;
+        request_next_cycle[port] = free_one_next & any_request[port];
       end else begin
-        request_next_cycle[port] = free_two_next & any_request;
+        request_next_cycle[port] = free_two_next & granted_request;
       end
     end
   end

@@ -65,10 +65,12 @@ module hdu_tile
   logic [CORES_PER_TILE-1:0] lookup_missing;
 
   logic [CORES_PER_TILE-1:0] under_cap;
+  logic [CORES_PER_TILE-1:0] under_cap_two;
   logic [CORES_PER_TILE-1:0] issue_core;
   logic issue_any;
   logic [1:0] issue_port_next;
   logic [CORES_PER_TILE-1:0][PORTS-1:0] request_next;
+  logic [CORES_PER_TILE-1:0][PORTS-1:0] follow_next;
   logic [CORES_PER_TILE-1:0][PORTS-1:0] issuable_next;
   logic [CORES_PER_TILE-1:0] expired;
   logic [CORES_PER_TILE-1:0][THREAD_BITS-1:0] call_thread;
@@ -81,6 +83,7 @@ module hdu_tile
 
   logic [CORES_PER_TILE-1:0] local_valid;
   logic [CORES_PER_TILE-1:0] local_timeout;
+  logic [CORES_PER_TILE-1:0][THREAD_BITS-1:0] local_thread;
   logic [CORES_PER_TILE-1:0][RESULT_BITS-1:0] local_retval;
   logic [CORES_PER_TILE-1:0] local_take;
   logic [CORES_PER_TILE-1:0] held_valid;
@@ -172,8 +175,10 @@ module hdu_tile
       .deadline(deadline_q),
       .timeout_enable(timeout_enable_q),
       .under_cap(under_cap[core]),
+      .under_cap_two(under_cap_two[core]),
       .issue(issue_core[core]),
       .request_next(request_next[core]),
+      .follow_next(follow_next[core]),
       .issuable_next(issuable_next[core]),
       .expired(expired[core]),
       .call_thread(call_thread[core]),
@@ -183,6 +188,7 @@ module hdu_tile
       .call_timeout_enable(call_timeout_enable[core]),
       .local_valid(local_valid[core]),
       .local_timeout(local_timeout[core]),
+      .local_thread(local_thread[core]),
       .local_retval(local_retval[core]),
       .local_take(local_take[core])
     );
@@ -197,7 +203,7 @@ module hdu_tile
       .core_wb_data(core_wb_data[core*WRITEBACK_BITS +: WRITEBACK_BITS]),
       .local_valid(local_valid[core]),
       .local_timeout(local_timeout[core]),
-      .local_thread(call_thread[core]),
+      .local_thread(local_thread[core]),
       .local_retval(local_retval[core]),
       .local_take(local_take[core]),
       .held_valid(held_valid[core]),
@@ -220,6 +226,7 @@ module hdu_tile
     .alloc_grant(alloc_grant),
     .alloc_request(alloc_request),
     .request_next(request_next),
+    .follow_next(follow_next),
     .issuable_next(issuable_next),
     .weights(weights_q),
     .free_one_next(free_one_next),
@@ -269,6 +276,7 @@ module hdu_tile
     .free_one_next(free_one_next),
     .free_two_next(free_two_next),
     .under_cap(under_cap),
+    .under_cap_two(under_cap_two),
     .return_valid(return_valid),
     .return_tag(return_tag),
     .return_result(return_result),
