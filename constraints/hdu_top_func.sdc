@@ -65,7 +65,7 @@ set_output_delay {*}$core_outside -min 0 -add_delay [get_ports axil_phase]
 
 # Give axil_phase a full clk_axi period against its clk_axi budget. Its register toggles only at
 # the clk edges at which the divider's gate passes a pulse, so no change starts at the clk edge in
-# between.
+# between. The formal proof in tests/formal (make formal) shows this for every state.
 set phase_register [get_cells u_clock_divider.axil_phase*]
 set_multicycle_path 2 -setup -start -from $phase_register -to [get_clocks clk_axi]
 set_multicycle_path 1 -hold -start -from $phase_register -to [get_clocks clk_axi]

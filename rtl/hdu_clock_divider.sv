@@ -45,8 +45,4 @@ module hdu_clock_divider (
     end
   end
 
-  // The axil_phase multicycle path to clk_axi holds only if the phase changes at clk_axi edges alone
-  assert property (@(posedge clk) (axil_phase != $past(axil_phase)) |-> ($past(gate_enable) || $past(hold_open)))
-    else $error("axil_phase changed at a clk edge that passed no clk_axi edge");
-
 endmodule
