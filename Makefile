@@ -1,0 +1,72 @@
+# Masbate-HDU build
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+SIGNOFF_OUT = build/signoff-runs
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all ci function function-tile early early-tile early-top floorplan-check eqcheck-placed signoff build-dir
+
+# Build folder
+# A clean checkout has no build link, so the folder is made in place.
+build-dir:
+	@test -e build || mkdir -p build
+
+all: build-dir hdu_tile-gds hdu_top-gds
+
+# Testbench, coverage and mutants on RTL
+function: build-dir
+	$(SIGNOFF) run signoff/hdu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+
+function-tile: build-dir
+	$(SIGNOFF) run signoff/hdu_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_tile
+
+# Constraints and taps on the placed levels
+early-tile: build-dir hdu_tile-place
+	$(SIGNOFF) run signoff/hdu_tile.toml --early build/hdu_tile/5_scan_stitch.def --out $(SIGNOFF_OUT)/early_tile
+
+early-top: build-dir hdu_top-place
+	$(SIGNOFF) run signoff/hdu_top.toml --early build/hdu_top/5_scan_stitch.def --out $(SIGNOFF_OUT)/early_top
+
+early: early-tile early-top
+
+# Floorplan and scan targets, and the check's own bad cases
+floorplan-check: hdu_tile-place hdu_top-place
+	$(MAKE) --no-print-directory hdu_tile-check hdu_top-check
+	$(MAKE) --no-print-directory hdu_tile-check-cases hdu_top-check-cases
+
+# Equivalence of the placed, scan-stitched netlists against the RTL
+eqcheck-placed: hdu_tile-place hdu_top-place
+	$(MAKE) --no-print-directory eqcheck-tile TILE_NETLIST=build/hdu_tile/5_scan_stitch.v
+	$(MAKE) --no-print-directory eqcheck-top TOP_NETLIST=build/hdu_top/5_scan_stitch.v
+
+# Landing checks
+ci: function function-tile early floorplan-check eqcheck-placed formal formal-cases model-test
+	@echo "ci: every landing check ran"
+
+# Whole sign-off at both levels, tile first
+signoff: build-dir hdu_tile-gds hdu_top-gds
+	$(SIGNOFF) run signoff/hdu_tile.toml
+	$(SIGNOFF) run signoff/hdu_top.toml
+
+# Proof that axil_phase changes only at clk_axi edges, which its multicycle path needs
+.PHONY: formal formal-cases
+formal: build-dir
+	sby -f -d build/formal/axil_phase tests/formal/axil_phase.sby > build/formal_axil_phase.log 2>&1 || { tail -5 build/formal_axil_phase.log; exit 1; }
+	@grep -q "DONE (PASS" build/formal/axil_phase/status 2>/dev/null || grep "DONE (PASS" build/formal_axil_phase.log
+	@echo "formal: axil_phase proof PASS"
+
+# Show the proof failing on a divider that toggles the phase at every edge
+formal-cases: build-dir
+	rm -rf build/formal/case && mkdir -p build/formal/case
+	cp -r rtl tests build/formal/case/
+	cd build/formal/case && patch -s -p1 < $(CURDIR)/tests/cases/axil_phase_every_edge.patch
+	cd build/formal/case && ! sby -f -d run tests/formal/axil_phase.sby > run.log 2>&1
+	grep -q "DONE (FAIL" build/formal/case/run.log
+	@echo "formal-cases: the proof fails on the bad divider, as it must"
