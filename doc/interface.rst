@@ -150,7 +150,8 @@ A call is three beats, in this order:
      -
 
 The beats carry no start marker. The tile counts beats from reset, so a core
-must never stop in the middle of a call except by ``rst_n``.
+may pause between beats (``core_req_valid`` low) but must always finish a
+call it has started, unless ``rst_n`` intervenes.
 
 A call is *malformed* if its reserved field is not zero or its ``helper_id``
 is 2^14 or more. It completes with -EINVAL. A well-formed call whose

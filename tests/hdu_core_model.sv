@@ -25,6 +25,7 @@ module hdu_core_model (
   int          unrouted_pct [CORES];
   logic [31:0] unrouted_helper;
   int          call_gap [CORES];
+  int          beat_gap_pct [CORES];
   int          wb_policy [CORES];
 
   // Scripted calls as {beat2, beat1, beat0}, sent before generated ones
@@ -34,6 +35,7 @@ module hdu_core_model (
   logic [383:0] current [CORES];
   bit           active [CORES];
   int           beat [CORES];
+  int           pause [CORES];
   int           idle [CORES];
   bit           thread_busy [CORES][256];
   logic [7:0]   next_thread [CORES];
@@ -47,9 +49,11 @@ module hdu_core_model (
       malformed_pct[c] = 0;
       unrouted_pct[c] = 0;
       call_gap[c] = 0;
+      beat_gap_pct[c] = 0;
       wb_policy[c] = WB_ALWAYS;
       active[c] = 0;
       beat[c] = 0;
+      pause[c] = 0;
       idle[c] = 0;
       next_thread[c] = 8'(c * 8);
       calls_started[c] = 0;
@@ -137,6 +141,7 @@ module hdu_core_model (
         // Abandon every call and restart at beat 0
         active[c] = 0;
         beat[c] = 0;
+        pause[c] = 0;
         idle[c] = 0;
         for (int t = 0; t < 256; t++)
           thread_busy[c][t] = 0;
@@ -149,6 +154,9 @@ module hdu_core_model (
             idle[c] = 0;
           end else begin
             beat[c]++;
+            // Leave a gap inside the call now and then, as valid/ready allows
+            if (beat_gap_pct[c] > 0 && int'($urandom_range(99)) < beat_gap_pct[c])
+              pause[c] = $urandom_range(3, 1);
           end
         end
 
@@ -159,7 +167,12 @@ module hdu_core_model (
             idle[c]++;
         end
 
-        req_valid[c] <= active[c];
+        if (pause[c] > 0) begin
+          pause[c]--;
+          req_valid[c] <= 1'b0;
+        end else begin
+          req_valid[c] <= active[c];
+        end
         if (active[c])
           req_data[128*c +: 128] <= current[c][128*beat[c] +: 128];
       end

@@ -165,6 +165,7 @@ module hdu_tb;
     int           answered_at;
     logic [63:0]  result;
     bit           timed_out;
+    bit           overdue;
   } call_t;
 
   call_t calls [int];
@@ -205,6 +206,7 @@ module hdu_tb;
   bit timeouts_allowed = 0;
   bit strict_latency = 0;
   bit strict_timeout = 0;
+  int issued_expired = 0;
   int request_latency_min = 1 << 30;
   int request_latency_max = 0;
   int return_latency_min = 1 << 30;
@@ -422,6 +424,7 @@ module hdu_tb;
     call.answered_at = 0;
     call.result = '0;
     call.timed_out = 0;
+    call.overdue = 0;
     if (open_call[c][call.thread] != 0)
       fail($sformatf("core %0d sent thread %0d while it was still open (bench error)", c, call.thread));
     calls[next_id] = call;
@@ -510,6 +513,8 @@ module hdu_tb;
       if (latency > request_latency_max) request_latency_max = latency;
       if (strict_latency && latency > 6)
         fail($sformatf("request latency %0d cycles for core %0d thread %0d, limit 6", latency, core, calls[id].thread));
+    end else begin
+      issued_expired++;
     end
   endfunction
 
@@ -586,6 +591,8 @@ module hdu_tb;
         fail($sformatf("core %0d thread %0d timed out %0d cycles after its last beat, limit TIMEOUT + 8",
                        c, thread, wb_shown[c] - calls[id].accepted));
       timeouts_seen++;
+      if (calls[id].issued)
+        issued_expired++;
       if (calls[id].answered) begin
         late_seen++;
         calls.delete(id);
@@ -789,6 +796,16 @@ module hdu_tb;
         check_writeback(c, data);
     end
 
+    // Calls left without a writeback after TIMEOUT + 8
+    if (strict_timeout && timeout_value != 0 && !core_in_reset && rst_n)
+      foreach (calls[id])
+        if (!calls[id].timed_out && !calls[id].answered && !calls[id].overdue &&
+            edge_count > calls[id].accepted + int'(timeout_value) + 8) begin
+          calls[id].overdue = 1;
+          fail($sformatf("core %0d thread %0d helper %08h has no writeback %0d cycles after its last beat, TIMEOUT is %0d",
+                         calls[id].core, calls[id].thread, calls[id].helper, edge_count - calls[id].accepted, timeout_value));
+        end
+
     // Core-domain reset
     if (rst_low_run == 1)
       abandon_calls();
@@ -971,6 +988,11 @@ module hdu_tb;
     end
   endtask
 
+  task automatic cores_gaps(int percent);
+    for (int c = 0; c < CORES; c++)
+      cores.beat_gap_pct[c] = percent;
+  endtask
+
   task automatic cores_stop(int first = 0, int last = CORES - 1);
     for (int c = first; c <= last; c++)
       cores.generate_calls[c] = 0;
@@ -1095,6 +1117,36 @@ module hdu_tb;
     return count;
   endfunction
 
+  function automatic int total_issued();
+    int count = 0;
+    for (int c = 0; c < CORES; c++)
+      count += issued_by_core[c];
+    return count;
+  endfunction
+
+  // Wait until no call has issued or completed for a while
+  task automatic wait_settled(int quiet, int limit = 1000);
+    int stable = 0;
+    int waited = 0;
+    int last = -1;
+    while (stable < quiet && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (total_issued() + calls_completed + live_tags == last)
+        stable++;
+      else
+        stable = 0;
+      last = total_issued() + calls_completed + live_tags;
+    end
+  endtask
+
+  // Check that every tile has exactly its 16 slots in use
+  function automatic void check_tiles_full(string name);
+    for (int t = 0; t < 8; t++)
+      if (live_in_tile(t) != 16)
+        fail($sformatf("%s: tile %0d has %0d calls in flight, its capacity is 16", name, t, live_in_tile(t)));
+  endfunction
+
   task automatic progress(string name, int cycles, int step = 500);
     for (int done = 0; done < cycles; done += step) begin
       wait_cycles((cycles - done < step) ? cycles - done : step);
@@ -1181,6 +1233,7 @@ module hdu_tb;
     $readmemh("tests/cases/routes.memh", routes);
     $readmemh("tests/cases/calls.memh", vectors);
     power_up();
+    cores_gaps(30);
     for (int k = 0; k < 16; k++) begin
       write_register(ROUTE0 + 12'(4 * k), routes[k]);
       route_table[k] = routes[k] & 32'h8003_3FFF;
@@ -1220,8 +1273,9 @@ module hdu_tb;
       accelerators_set(p, 50, 1, 30);
     accelerators.any_response_port = 1;
     cores_call(0, CORES - 1, 3'b111, 2, 2);
-    for (int c = 0; c < CORES; c += 5)
-      cores.wb_policy[c] = 1;
+    cores_gaps(20);
+    for (int t = 0; t < 8; t++)
+      cores.wb_policy[4 * t + t % 4] = 1;
     $display("[%0d] backpressure: acc_req_ready random at 50%%, responses on any port, timeouts off", edge_count);
     progress("backpressure", 2500);
     for (int p = 0; p < PORTS; p++)
@@ -1289,6 +1343,64 @@ module hdu_tb;
     cores_call(5, 6, 3'b010);
     progress("timeout mix", 800, 400);
     drain();
+    check_counters();
+
+    // Every slot of every tile times out after issue and waits for its late response
+    write_register(TIMEOUT, 60);
+    strict_timeout = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      accelerators_set(p, 100, 1, 10);
+      accelerators.hold[p] = 1;
+    end
+    cores_call(0, CORES - 1, 3'b111);
+    wait_cycles(150);
+    check_tiles_full("timeout");
+    read_register(HELD, value);
+    if (value != 32'd128)
+      fail($sformatf("HELD %0d with all 128 slots timed out", value));
+    cores_stop();
+    wait_cycles(80);
+    check_tiles_full("timeout");
+    $display("[%0d] timeout: all 128 slots timed out and held, %0d timeouts, HELD %0d", edge_count, timeouts_seen, value);
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 0;
+    drain();
+    check_counters();
+
+    // Reuse every slot with answers in time
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 20, 45);
+    cores_call(0, CORES - 1, 3'b111);
+    progress("timeout reuse", 400);
+    drain();
+    check_counters();
+
+    // Late responses while every -ETIMEDOUT waits for its writeback
+    strict_timeout = 0;
+    write_register(TIMEOUT, 40);
+    for (int c = 0; c < CORES; c++)
+      cores.wb_policy[c] = 2;
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 60, 80);
+    cores_call(0, CORES - 1, 3'b111);
+    wait_cycles(150);
+    cores_stop();
+    $display("[%0d] timeout: writebacks held, %0d late responses so far", edge_count, late_seen);
+    drain();
+    check_counters();
+
+    // Short timeouts, so that grants meet expiring calls in every tile
+    for (int limit = 1; limit <= 8; limit++) begin
+      int expired_before = issued_expired;
+      write_register(TIMEOUT, limit);
+      for (int p = 0; p < PORTS; p++)
+        accelerators_set(p, 100, 30, 60);
+      cores_call(0, CORES - 1, 3'b111);
+      wait_cycles(150);
+      cores_stop();
+      drain();
+      $display("[%0d] timeout: TIMEOUT %0d, %0d issued calls timed out", edge_count, limit, issued_expired - expired_before);
+    end
     check_counters();
   endtask
 
@@ -1384,36 +1496,87 @@ module hdu_tb;
     check_counters();
   endtask
 
-  // AXI4-Lite reset alone, and a table write during rst_n
-  task automatic test_axi_reset();
+  // Helpers of the sixteen-entry tables
+  function automatic logic [31:0] table_helper(int k);
+    return (k < 15) ? helpers[k] : 32'h0000_0042;
+  endfunction
+
+  task automatic write_table_entries(int first, int step, int turn);
+    for (int k = first; k < 16; k += step)
+      write_register(ROUTE0 + 12'(4 * k), route_entry(table_helper(k), (turn < 0) ? k % 3 : (k + turn) % 4));
+  endtask
+
+  task automatic cores_call_table();
+    for (int c = 0; c < CORES; c++) begin
+      for (int k = 0; k < 16; k++)
+        cores.helper_list[c][k] = table_helper(k);
+      cores.helper_count[c] = 16;
+      cores.malformed_pct[c] = 0;
+      cores.unrouted_pct[c] = 0;
+      cores.beat_gap_pct[c] = 20;
+      cores.generate_calls[c] = 1;
+    end
+  endtask
+
+  // AXI4-Lite reset alone for 8 clk_axi cycles, with a read in the first cycle after it
+  task automatic axi_reset_alone(string name);
     logic [31:0] value;
     logic [1:0] response;
     int held = 0;
-    power_up();
-    configure();
-    for (int p = 0; p < PORTS; p++)
-      accelerators_set(p, 100, 1, 30);
-    cores_call(0, CORES - 1, 3'b111);
-    progress("axireset", 400);
-
     axi_wait();
     assert_axi_reset();
-    $display("[%0d] axireset: axil_aresetn low for 8 clk_axi cycles", edge_count);
+    $display("[%0d] %s: axil_aresetn low for 8 clk_axi cycles", edge_count, name);
     repeat (8) axi_wait();
     read_access(CONTROL, value, response, 1);
     if (response != OKAY)
       fail($sformatf("first read after the AXI4-Lite reset answered %0d", response));
-    $display("[%0d] axireset: first access after the reset returned CONTROL %08h", edge_count, value);
+    $display("[%0d] %s: first access after the reset returned CONTROL %08h", edge_count, name, value);
     read_register(TIMEOUT, value);
     read_register(ROUTE0, value);
     wait_cycles(200);
     for (int c = 0; c < CORES; c++)
       if (core_req_valid[c])
         held++;
-    $display("[%0d] axireset: %0d cores waiting for enable, %0d calls still open", edge_count, held, open_calls);
-    write_routes();
-    enable();
+    $display("[%0d] %s: %0d cores waiting for enable, %0d calls still open", edge_count, name, held, open_calls);
+  endtask
+
+  // Routing tables, AXI4-Lite resets alone, and a table write during rst_n
+  task automatic test_axi_reset();
+    logic [31:0] value;
+    power_up();
+    configure();
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 1, 30);
+
+    // Every entry with every port value, called by every core
+    for (int turn = 0; turn < 4; turn++) begin
+      int waited = 0;
+      write_table_entries(0, 1, turn);
+      for (int c = 0; c < CORES; c++)
+        for (int k = 0; k < 16; k++)
+          cores.script[c].push_back(scripted_call(table_helper((k + c + turn) % 16), 8'(16 * turn + k)));
+      while (!(cores_idle() && open_calls == 0) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("[%0d] axireset: table turn %0d, entry k on port (k + %0d) mod 4, %0d calls completed", edge_count, turn,
+               turn, calls_completed);
+    end
+
+    // Reset the table in mid-traffic and program half of it, twice
+    write_table_entries(0, 1, -1);
+    cores_call_table();
     progress("axireset", 300);
+    for (int half = 0; half < 2; half++) begin
+      axi_reset_alone("axireset");
+      write_table_entries(half, 2, -1);
+      enable();
+      $display("[%0d] axireset: only the %0s entries written again, calls enabled", edge_count, half ? "odd" : "even");
+      progress("axireset", 300);
+    end
+    write_routes();
+    cores_call(0, CORES - 1, 3'b111);
+    progress("axireset", 200);
 
     // Write a new route while the core domain is in reset
     rst_n <= 1'b0;
@@ -1443,6 +1606,7 @@ module hdu_tb;
     for (int p = 0; p < PORTS; p++)
       accelerators_set(p, 100, 1, 30);
     cores_call(0, CORES - 1, 3'b111, 3, 3);
+    cores_gaps(20);
     accelerators.stray_on_release = 1;
     for (int i = 0; i < 6; i++) begin
       int mid_call = 0;
@@ -1631,52 +1795,62 @@ module hdu_tb;
     cores.wb_policy[16] = 0;
     wait_cycles(100);
 
-    // One free slot and several ready cores
+    // Every tile filled to its 16 slots, then one freed slot at a time
     accelerators.hold[0] = 1;
-    cores_call(8, 11, 3'b001);
-    begin
-      int stable = 0;
-      int last = -1;
-      while (stable < 60) begin
-        @(posedge clk);
-        if (live_in_tile(2) == last)
-          stable++;
-        else
-          stable = 0;
-        last = live_in_tile(2);
-      end
-      $display("[%0d] directed: tile 2 holds %0d calls with every slot taken", edge_count, last);
-      for (int i = 0; i < 5; i++) begin
-        issued = issued_by_core[8] + issued_by_core[9] + issued_by_core[10] + issued_by_core[11];
-        accelerators.release_count[0] = 1;
-        wait_cycles(40);
-        if (issued_by_core[8] + issued_by_core[9] + issued_by_core[10] + issued_by_core[11] != issued + 1)
-          fail($sformatf("one freed slot let %0d calls issue",
-                         issued_by_core[8] + issued_by_core[9] + issued_by_core[10] + issued_by_core[11] - issued));
-        if (live_in_tile(2) != last)
-          fail($sformatf("tile 2 holds %0d calls after one slot was freed and refilled, %0d before", live_in_tile(2), last));
-      end
+    cores_call(0, CORES - 1, 3'b001);
+    wait_settled(60);
+    check_tiles_full("directed");
+    for (int i = 0; i < 8; i++) begin
+      issued = total_issued();
+      accelerators.release_count[0] = 1;
+      wait_cycles(40);
+      if (total_issued() != issued + 1)
+        fail($sformatf("one freed slot let %0d calls issue", total_issued() - issued));
+      check_tiles_full("directed");
     end
-    cores_stop(8, 11);
-    accelerators.hold[0] = 0;
-    wait_cycles(100);
+    $display("[%0d] directed: every tile holds 16 calls, each freed slot issued exactly one call", edge_count);
 
-    // Weighted shares under contention for port 0
-    write_register(WEIGHT0 + 12'd4, 32'h0000_0103);
+    // Results wait in their slots while every writeback is held
+    for (int c = 0; c < CORES; c++)
+      cores.wb_policy[c] = 2;
+    accelerators_set(0, 100, 1, 8);
+    accelerators.hold[0] = 0;
+    wait_settled(60);
+    for (int t = 0; t < 8; t++) begin
+      int waiting = 0;
+      int shown = 0;
+      foreach (calls[id])
+        if (calls[id].core / 4 == t && calls[id].issued)
+          waiting++;
+      for (int c = 4 * t; c < 4 * t + 4; c++)
+        shown += int'(core_wb_valid[c]);
+      if (live_in_tile(t) != 0 || waiting != 16 + shown)
+        fail($sformatf("tile %0d holds %0d results and %0d live calls with %0d writebacks full, expected 16 results",
+                       t, waiting - shown, live_in_tile(t), shown));
+    end
+    $display("[%0d] directed: every tile holds 16 results while the writebacks are held", edge_count);
+    for (int c = 0; c < CORES; c++)
+      cores.wb_policy[c] = 0;
+    cores_stop();
+    drain();
+
+    // Weighted shares under contention for port 0, weights 3/0/1/0 in every tile
+    for (int w = 0; w < 4; w++)
+      write_register(WEIGHT0 + 12'(4 * w), 32'h0103_0103);
     for (int p = 0; p < PORTS; p++)
       accelerators_set(p, 100, 1, 3);
     cores_call(0, CORES - 1, 3'b001);
     wait_cycles(100);
     baseline = issued_by_core;
     progress("weights", 800, 400);
-    begin
+    for (int t = 0; t < 8; t++) begin
       int share [4];
       for (int k = 0; k < 4; k++)
-        share[k] = issued_by_core[8 + k] - baseline[8 + k];
-      $display("[%0d] directed: tile 2 issues with weights 3/0/1/0: %0d, %0d, %0d, %0d", edge_count,
+        share[k] = issued_by_core[4 * t + k] - baseline[4 * t + k];
+      $display("[%0d] directed: tile %0d issues with weights 3/0/1/0: %0d, %0d, %0d, %0d", edge_count, t,
                share[0], share[1], share[2], share[3]);
       if (share[0] < 2 * share[1] || share[0] < 2 * share[3] || 10 * share[2] < 13 * share[1] || share[0] <= share[2])
-        fail("tile 2 issue shares do not follow the weights");
+        fail($sformatf("tile %0d issue shares do not follow the weights", t));
     end
     drain();
     check_counters();
