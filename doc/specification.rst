@@ -8,8 +8,11 @@ the 64-bit result to the calling thread. The block is built in ASAP7 at
 893 MHz as eight identical hardened tiles (``hdu_tile``) and a top level
 (``hdu_top``). The top holds the crossbars, the allocator, the routing table
 and the AXI4-Lite register file. About 206,000 cells are placed
-(8 x 23,500 in the tiles and 18,400 of the top's own), of which about 41,900
-are unique.
+(8 x 23,500 in the tiles and 18,400 of the top's own, as planned), of which
+about 41,900 are unique. The second assembled-call register per core port,
+which the throughput goal needs, grew the synthesized tile to 26,733 cells,
+and the top synthesizes to about 29,500 cells of its own (see the run
+records).
 
 The ports, the register map and the outcome of each case in which requests
 meet are given in *Masbate-HDU interface*. This document gives the
@@ -429,7 +432,9 @@ estimated as follows.
      - 3,125 um\ :sup:`2`
 
 At 60% the tile needs 3,125 / 0.6 = 5,208 um\ :sup:`2`, a square of 72.2 um,
-which is rounded up to 73 um. The tile routes signals on M1 to M5 and its
+which is rounded up to 73 um. The floorplan script derives the square from
+the netlist after the scan swap, so the tile of 26,733 cells (5,811 flops)
+came out at 84.9 x 85.1 um, and the block grows with it. The tile routes signals on M1 to M5 and its
 power grid ends on M6. Its core pins are on the edge that faces its cores,
 and everything else is on the edge that faces the strip. Pins sit on M3 and
 M5, whose 36 nm and 48 nm pitches give 48.6 tracks per um, or about 3,550
@@ -620,8 +625,8 @@ Threshold voltages
 
 Cells are RVT by default. LVT and SLVT cells are used where timing needs
 them, mainly in the allocator. At each level SLVT cells must stay at or
-below 35% of the cells. The measured mix is to be filled in from the run
-records.
+below 35% of the cells. The routed tile has 5.4% SLVT cells; the top's
+figure is in the run records.
 
 Throughput and sizing
 ---------------------
@@ -640,11 +645,12 @@ per core port the measured figure fell short, because a core port offered
 only one call at a time. Each core port therefore has a second assembled-call
 register, which the same estimate put at 2.94 calls a cycle.
 
-.. note::
-
-   The synthesis count of the first run sets ``CALLS_IN_FLIGHT``, but not
-   below the value that meets 2,850 calls per 1,000 cycles. The chosen value
-   is to be filled in here from the run records.
+The first synthesis count would set ``CALLS_IN_FLIGHT`` nearest 23,500
+tile cells, but not below the value that meets 2,850 calls per 1,000 cycles.
+With the second register, 12 slots gave 24,352 cells but only 2,389 calls
+per 1,000 cycles, and 16 slots gave 2,860 (2,854 to 2,881 over five seeds)
+once a slot freed in a cycle counts as free for the next request.
+``CALLS_IN_FLIGHT`` is therefore 16, and the tile is 26,733 cells.
 
 Verification plan
 -----------------
@@ -675,8 +681,8 @@ counterexample becomes a directed case. The planned runs are:
   each chain, and a four-state simulation in which no control output is
   unknown after reset.
 
-None of these runs has been made yet. Their results go into the run
-records.
+All twelve runs pass on the RTL, and the sustained workload gives 2,860
+calls per 1,000 cycles. Results on netlists are in the run records.
 
 RTL freeze
 ----------
