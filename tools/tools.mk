@@ -71,3 +71,15 @@ eqcheck-tile: $(TILE_NETLIST)
 
 eqcheck-top: $(TOP_NETLIST)
 	$(call run_eqcheck,hdu_top,$(TOP_NETLIST),--blackbox hdu_tile)
+
+# ---------------------------------------------------------------------------
+# Own sign-off checks (scripts/checks.mk)
+
+# Flat timing across the hierarchy, in the router's timer, which reads each
+# tile's parasitics by instance and links the hierarchy in seconds
+OWN_THREADS ?= 4
+own_time = laypnr -no_splash -threads $(OWN_THREADS) -exit $(1)
+
+# Four-state simulation of the final netlists, without the cells' timing
+# $(call own_simulate,include folder,file list,top,plusargs)
+own_simulate = poppy sim --threads 2 -nospecify +incdir+$(1) -f $(2) --top $(3) $(4)
