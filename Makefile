@@ -10,6 +10,7 @@ SIGNOFF_OUT = build/signoff-runs
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: all ci function function-tile early early-tile early-top floorplan-check eqcheck-placed signoff build-dir
 
@@ -50,10 +51,13 @@ eqcheck-placed: hdu_tile-place hdu_top-place
 ci: function function-tile early floorplan-check eqcheck-placed formal formal-cases model-test
 	@echo "ci: every landing check ran"
 
-# Whole sign-off at both levels, tile first
+# Whole sign-off at both levels, tile first, then the own checks on its runs
 signoff: build-dir hdu_tile-gds hdu_top-gds
-	$(SIGNOFF) run signoff/hdu_tile.toml
-	$(SIGNOFF) run signoff/hdu_top.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/hdu_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/hdu_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Proof that axil_phase changes only at clk_axi edges, which its multicycle path needs
 .PHONY: formal formal-cases
