@@ -19,15 +19,23 @@ if {[llength $clock_nets] > 0} {
 }
 clock_tree_synthesis {*}$tree_options
 
-# Time against the tree and report it before repair
+# Time against the tree and balance the level's own trunk
 constrain_built_tree
 estimate_parasitics -placement
+if {$::env(CLOCK_BALANCE_TCL) ne ""} {
+  source $::env(CLOCK_BALANCE_TCL)
+
+  # Read the constraints again, since the balance moves the registers' mean arrival
+  constrain_built_tree
+}
 report_clock_tree 6_cts_tree
+report_corner_timing 6_cts_tree
 
 # Repair limits, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -warn_on_max_buffer_count
 detailed_placement
 check_placement -verbose
 

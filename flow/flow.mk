@@ -42,7 +42,13 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 export ADDITIONAL_LEFS =
 export ADDITIONAL_LIBS =
+export FAST_ADDITIONAL_LIBS =
+export ADDITIONAL_GDS =
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+# Fill in every threshold voltage, since each needs its own implant beside it
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
 export NUM_CORES = 4
 
 include flow/$(LEVEL).mk
@@ -105,7 +111,7 @@ $(B)/5_scan_stitch.odb: $(B)/hash/5_scan_stitch
 TWO_CORNERS = env FAST_LIB_FILES="$(call corner_libs,FF)" FAST_ADDITIONAL_LIBS="$(FAST_ADDITIONAL_LIBS)"
 
 cts: $(B)/6_cts.odb
-$(B)/hash/6_cts: $(B)/5_scan_stitch.odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/hash/6_cts: $(B)/5_scan_stitch.odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_BALANCE_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
 $(B)/6_cts.odb: $(B)/hash/6_cts
 	$(call run_stage,6_cts,flow/cts.tcl,$(TWO_CORNERS))
 
@@ -114,23 +120,44 @@ $(B)/hash/7_global_route: $(B)/6_cts.odb flow/global_route.tcl $(SDC_FILE) $(COM
 $(B)/7_global_route.odb: $(B)/hash/7_global_route
 	$(call run_stage,7_global_route,flow/global_route.tcl,$(TWO_CORNERS))
 
+route: $(B)/8_route.odb
+final: $(B)/final.odb
+$(B)/hash/8_route: $(B)/7_global_route.odb flow/route.tcl $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/8_route.odb $(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/hash/8_route
+	$(call run_stage,8_route,flow/route.tcl,$(TWO_CORNERS))
+
+# GDS from the routed DEF and the cells' layouts
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(B)/final.gds
+$(B)/final.gds: $(B)/final.def flow/gds.py $(ADDITIONAL_GDS)
+	@echo "== $(LEVEL) gds"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/gds.py $< $@ --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --cells $(CELL_GDS) $(ADDITIONAL_GDS) > $(B)/logs/gds.log 2>&1; status=$$?; \
+	echo "$(LEVEL) gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(B)/logs/times.txt; \
+	cat $(B)/logs/gds.log; test $$status -eq 0
+
 # Abstract and timing views, one corner a session
-views: $(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib $(B)/$(LEVEL)_ff.lib
+views: $(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib $(B)/$(LEVEL)_tt.lib $(B)/$(LEVEL)_ff.lib
 
 $(B)/views.sdc: $(SDC_FILE)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/5_scan_stitch.odb $(B)/views.sdc flow/views.tcl
-	$(call run_stage,views_ss,flow/views.tcl)
+$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/final.odb $(B)/views.sdc flow/views.tcl
+	$(call run_stage,views_ss,flow/views.tcl,env VIEW_CORNER=ss)
 
-$(B)/$(LEVEL)_ff.lib: export LIB_FILES = $(call corner_libs,FF)
-$(B)/$(LEVEL)_ff.lib: export VIEW_CORNER = ff
-$(B)/$(LEVEL)_ff.lib: $(B)/5_scan_stitch.odb $(B)/views.sdc flow/views.tcl
-	$(call run_stage,views_ff,flow/views.tcl)
+$(B)/$(LEVEL)_tt.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl
+	$(call run_stage,views_tt,flow/views.tcl,env VIEW_CORNER=tt LIB_FILES="$(call corner_libs,TT)")
+
+$(B)/$(LEVEL)_ff.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl
+	$(call run_stage,views_ff,flow/views.tcl,env VIEW_CORNER=ff LIB_FILES="$(call corner_libs,FF)")
 
 ifeq ($(LEVEL),hdu_top)
-$(TILE_RESULTS)/hdu_tile.lef $(TILE_RESULTS)/hdu_tile_ss.lib: FORCE
+$(TILE_RESULTS)/hdu_tile.lef $(TILE_RESULTS)/hdu_tile_ss.lib $(TILE_RESULTS)/hdu_tile_ff.lib: FORCE
 	@$(FLOW_MAKE) LEVEL=hdu_tile B=$(TILE_RESULTS) views
+$(TILE_RESULTS)/final.gds: FORCE
+	@$(FLOW_MAKE) LEVEL=hdu_tile B=$(TILE_RESULTS) gds
 
 # Bump feed points for sign-off, taken from the grid as built
 bumps: signoff/hdu_top_bumps.toml
@@ -145,6 +172,15 @@ $(B)/$(LEVEL)_place.png: $(B)/5_scan_stitch.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/picture.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl < /dev/null > $(B)/logs/picture.log 2>&1 || \
 	  { tail $(B)/logs/picture.log; exit 1; }
+	@echo "picture $@"
+
+# Routed picture, also drawn without the supply straps
+pictures: $(B)/$(LEVEL)_route.png
+$(B)/$(LEVEL)_route.png: $(B)/final.def flow/picture.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(B)/final.def > $(B)/picture_route.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/picture_route.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl < /dev/null > $(B)/logs/picture_route.log 2>&1 || \
+	  { tail $(B)/logs/picture_route.log; exit 1; }
 	@echo "picture $@"
 
 # Floorplan and scan check, and its cases on a copy of the placed DEF

@@ -52,16 +52,25 @@ export TIMING_FOCUS = alloc_request* alloc_grant* core_* issue_*
 # is held well under the tile's skew budget of 80 ps to leave room for routing.
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_TCL =
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_TCL =
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 
 # Timing repair after the tree
 # The hold margin covers the few ps by which hold inside the tile reads
 # worse in flat timing than alone.
 export SETUP_MARGIN = 10
+# Hold buffers are capped as a share of the cells, so that a skewed tree shows
+# as a hold miss rather than as a crowded route
+export HOLD_BUFFER_PERCENT = 10
 export HOLD_MARGIN = 10
 
 # Global route
 export MIN_CLOCK_ROUTING_LAYER = M4
+export GLOBAL_ROUTE_REPAIR = 1
 export ROUTING_LAYER_ADJUSTMENT = M2-M5 0.25
+
+# Detailed route
+export ROUTE_TIME_LIMIT = 0
+export ROUTED_REPAIR_ROUNDS = 3

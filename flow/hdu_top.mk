@@ -72,3 +72,53 @@ export SCAN_LANE_HEIGHT = 4
 export PLACE_DENSITY = 0.60
 export REPAIR_TIMING_AT_PLACE = 1
 export TIMING_FOCUS = u_tile*/alloc_request* u_tile*/alloc_grant* u_tile*/issue_* acc_req_* core_* axil_*
+export FAST_ADDITIONAL_LIBS = $(TILE_RESULTS)/hdu_tile_ff.lib
+export ADDITIONAL_GDS = $(TILE_RESULTS)/final.gds
+
+# Clock tree
+# The trunk runs from the corner pin up the west band and along the strip
+# centre to an H-tree over the four tile columns. Each tile clock pin has a
+# buffer of its own at the strip edge, and each octant's registers a tap from
+# which the tree builder works. Clock wires are estimated on M5.
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_TCL = flow/hdu_top_trunk.tcl
+export TRUNK_SPACING = 60
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TILE_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_MAX_SKEW = 40
+
+# Timing repair after the tree
+export SETUP_MARGIN = 10
+# Hold buffers are capped as a share of the cells, so that a skewed tree shows
+# as a hold miss rather than as a crowded route
+export HOLD_BUFFER_PERCENT = 15
+export HOLD_MARGIN = 5
+
+# Global route
+# Signals use M2 to M7, and M8 and M9 carry only the supply mesh
+export MIN_CLOCK_ROUTING_LAYER = M4
+# Repair waits for the routed wires, since repair on the global routes added
+# over 10,000 hold buffers in the strip and the incremental route then failed
+export GLOBAL_ROUTE_REPAIR = 0
+export ROUTING_LAYER_ADJUSTMENT = M2-M7 0.25
+
+# Register balance
+# The tiles' clock pins, the octants' plain registers and the registers behind
+# each clock gate are delayed until all meet the latest of them. The tiles'
+# latency is read from their view, and they are aimed 25 ps early, since the
+# core ports feed them straight from the pins and fast-corner hold binds there.
+export CLOCK_BALANCE_TCL = flow/hdu_top_balance.tcl
+export BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
+export BALANCE_STEP = 21
+export BALANCE_TOLERANCE = 10
+export TILE_CLOCK_LEAD = 25
+
+# Detailed route
+# The strip beside the channel between the third and fourth tile columns is
+# the most crowded place, and the route there does not close, so it is bounded
+# in time and not repaired again on routed wires.
+export ROUTE_TIME_LIMIT = 1200
+export ROUTED_REPAIR_ROUNDS = 0

@@ -113,6 +113,9 @@ proc report_clock_tree {name} {
       set lates {}
       set means {}
       foreach pin [all_registers -clock [get_name $clock] -rise_clock [get_name $clock] -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+          continue
+        }
         set text [capture_output report_arrival -scene $corner -digits 3 $pin]
         if {[regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
           lappend lates $late
@@ -136,12 +139,7 @@ proc report_clock_tree {name} {
 
 # Return what a command prints
 proc capture_output {args} {
-  set file [file join $::env(RESULTS_DIR) capture.tmp]
-  {*}$args > $file
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  file delete $file
+  with_output_to_variable text {uplevel 1 $args}
   return $text
 }
 
@@ -172,16 +170,13 @@ proc report_corner_timing {name} {
   report_design_area >> $report
 }
 
-# Report the global routes' overflow from the congestion report
-proc report_overflow {name} {
-  set report $::env(RESULTS_DIR)/reports/$name.congestion.rpt
-  set markers 0
-  if {[file exists $report]} {
-    set handle [open $report]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
+# Count the markers in a router's report
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "no report $report"
   }
-  set wire_length 0.0
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  puts [format "%s: %d overflowing places in %s" $name $markers [file tail $report]]
+  set handle [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $markers
 }
