@@ -23,13 +23,19 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold margin that the tile keeps at its registered pins
+# The top's 560 ps clock tree, derated 5% early and late, costs 50 to 85 ps of hold on every path
+# between a top register or port and a tile register. Padding that inside the tile, where there is
+# room, keeps thousands of hold buffers out of the strip.
+set hold_margin 60
+
 # Core call and writeback pins
 set core_inputs [get_ports {core_req_valid* core_req_data* core_wb_ready*}]
 set core_outputs [get_ports {core_req_ready* core_wb_valid* core_wb_data*}]
 set_input_delay {*}$outside -max 500 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
+set_input_delay {*}$outside -min [expr {-$hold_margin}] $core_inputs
 set_output_delay {*}$outside -max 500 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+set_output_delay {*}$outside -min [expr {-$hold_margin}] $core_outputs
 
 # Allocation loop
 set_output_delay {*}$outside -max 820 [get_ports alloc_request*]
@@ -41,9 +47,9 @@ set_input_delay {*}$outside -min 0 [get_ports alloc_grant*]
 set strip_inputs [get_ports {rst_n return_* config_* table_*}]
 set strip_outputs [get_ports {issue_* event_* held_slots*}]
 set_input_delay {*}$outside -max 600 $strip_inputs
-set_input_delay {*}$outside -min 0 $strip_inputs
+set_input_delay {*}$outside -min [expr {-$hold_margin}] $strip_inputs
 set_output_delay {*}$outside -max 600 $strip_outputs
-set_output_delay {*}$outside -min 0 $strip_outputs
+set_output_delay {*}$outside -min [expr {-$hold_margin}] $strip_outputs
 
 # Scan chain pins
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
