@@ -195,5 +195,11 @@ describe the design with every fix in place.
        requesting tile is granted within the bound given in the
        specification.
 
-None of the covering tests or runs has been made yet. Their results are
-recorded in the run records as they are made.
+The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
+``credit``, ``timeout``, ``stall``, ``axireset``, ``corereset``, ``resets``,
+``starvation``, ``directed`` and ``workload``, described in the testbench's
+own document) all pass on the RTL. Both protocol models pass, and they report
+the faults of rows 2 and 8 when those are put back. Rows 10 and 11 rest on
+layout runs, which are recorded under ``runs/``: the allocation loop met
+timing with +109 ps at placement, and the per-placement IR sum is an open
+item until the top's layout is clean.
