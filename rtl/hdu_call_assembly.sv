@@ -344,8 +344,18 @@ module hdu_call_assembly
     endcase
   end
 
+  // Arm the checks at the first reset
+  // A gate-level run starts from random register values, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) issue |-> waiting[head]);
-  assert property (@(posedge clk) disable iff (!rst_n) beat0_enable |-> (state_q[fill_q] == EMPTY));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> waiting[head]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) beat0_enable |-> (state_q[fill_q] == EMPTY));
 
 endmodule

@@ -415,7 +415,17 @@ module hdu_call_table
     end
   end
 
+  // Arm the checks at the first reset
+  // A gate-level run starts from random register values, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> (free != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) alloc |-> (free != '0));
 
 endmodule

@@ -158,9 +158,19 @@ module hdu_core_arbiter
     end
   end
 
+  // Arm the checks at the first reset
+  // A gate-level run starts from random register values, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) (alloc_grant & (alloc_grant - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (grant_q != '0) |-> issue_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (issue_core & (issue_core - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (alloc_grant & (alloc_grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (grant_q != '0) |-> issue_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (issue_core & (issue_core - 1'b1)) == '0);
 
 endmodule
