@@ -148,7 +148,7 @@ foreach group $groups {
     set location [box_centre [[$block findInst [lindex [split $head /] 0]] getBBox]]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -load_pins [get_pins $head] \
-        -buffer_name clock_delay -net_name clock_delay -location $location
+        -buffer_name clock_delay -net_name clock_delay_net -location $location
     }
     incr added $count
   }

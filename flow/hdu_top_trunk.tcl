@@ -25,7 +25,7 @@ proc add_clock_buffer {name master_name x y input} {
     [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
