@@ -74,3 +74,22 @@ formal-cases: build-dir
 	cd build/formal/case && ! sby -f -d run tests/formal/axil_phase.sby > run.log 2>&1
 	grep -q "DONE (FAIL" build/formal/case/run.log
 	@echo "formal-cases: the proof fails on the bad divider, as it must"
+
+# Hand-off views for chip integration
+# The parasitics come from the sign-off command's own extraction, so make signoff must have run.
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: hdu_tile-gds hdu_top-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=hdu_top views
+	@test -d build/signoff/hdu_top/parasitics || { echo "handoff: run make signoff first, for the parasitics"; exit 1; }
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tile
+	cp build/hdu_top/final.gds $(HANDOFF)/hdu_top.gds
+	cp build/hdu_top/hdu_top.lef build/hdu_top/hdu_top_ss.lib build/hdu_top/hdu_top_tt.lib build/hdu_top/hdu_top_ff.lib $(HANDOFF)/
+	cp build/hdu_top/final.v $(HANDOFF)/hdu_top.v
+	cp constraints/hdu_top_func.sdc constraints/hdu_top_shift.sdc $(HANDOFF)/
+	for corner in SS TT FF; do cp build/signoff/hdu_top/parasitics/$$corner.spef $(HANDOFF)/hdu_top_$$corner.spef; done
+	cp build/hdu_tile/final.v $(HANDOFF)/tile/hdu_tile.v
+	cp build/hdu_tile/hdu_tile.lef build/hdu_tile/hdu_tile_ss.lib build/hdu_tile/hdu_tile_tt.lib build/hdu_tile/hdu_tile_ff.lib $(HANDOFF)/tile/
+	for corner in SS TT FF; do cp build/signoff/hdu_tile/parasitics/$$corner.spef $(HANDOFF)/tile/hdu_tile_$$corner.spef; done
+	@echo "handoff: views in $(HANDOFF)"
