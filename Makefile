@@ -93,3 +93,16 @@ handoff: hdu_tile-gds hdu_top-gds
 	cp build/hdu_tile/hdu_tile.lef build/hdu_tile/hdu_tile_ss.lib build/hdu_tile/hdu_tile_tt.lib build/hdu_tile/hdu_tile_ff.lib $(HANDOFF)/tile/
 	for corner in SS TT FF; do cp build/signoff/hdu_tile/parasitics/$$corner.spef $(HANDOFF)/tile/hdu_tile_$$corner.spef; done
 	@echo "handoff: views in $(HANDOFF)"
+
+# IR maps per rail at the power-virus load, drawn from the sign-off runs into doc/images
+IR_MAP_WIDTH_hdu_tile = 300
+IR_MAP_WIDTH_hdu_top = 600
+
+.PHONY: ir-maps
+ir-maps:
+	for level in hdu_tile hdu_top; do \
+	  for rail in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py build/signoff/$$level/ir/$$rail.voltage.csv doc/images/$${level}_ir_$$rail.png \
+	      --rail $$rail --width $$(if [ $$level = hdu_tile ]; then echo $(IR_MAP_WIDTH_hdu_tile); else echo $(IR_MAP_WIDTH_hdu_top); fi) --bin 6 || exit 1; \
+	  done; \
+	done
