@@ -34,6 +34,4 @@ without router shorts, since the top's extraction and power analysis did
 not run on the first routed top. No hot-spot repair has been made, so there
 is no after-repair map yet.
 
-The tile's hot spots lie in the rows of the call table and writeback
-registers, away from the clock buffers, and the worst is 0.07% under the
-tile's share.
+Which cells sit under the tile's hot spots was not examined.
