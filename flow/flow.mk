@@ -70,7 +70,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(3) $(PNR) $(2) < /dev/null > $(B)/logs/$(1).log 2>&1; status=$$?; \
 	echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(B)/logs/times.txt; \
-	grep -E "^(cells|core|tile|block|allocator|swapped|stitching|chain|trunk|[0-9]_[a-z_]+: |views_[a-z]+: )" $(B)/logs/$(1).log; \
+	grep -E "^(cells|core|tile|block|allocator|east_end|column[0-9]|swapped|stitching|chain|trunk|[0-9]_[a-z_]+: |views_[a-z]+: )" $(B)/logs/$(1).log; \
 	test $$status -eq 0 || { tail -20 $(B)/logs/$(1).log; exit 1; }
 	@test -s $@ || { echo "$(LEVEL) $(1) wrote no $@"; exit 1; }
 endef

@@ -20,7 +20,9 @@ estimate_parasitics -global_routing
 report_corner_timing 7_global_route_before
 if {$::env(GLOBAL_ROUTE_REPAIR)} {
   global_route -start_incremental
-  repair_design
+  if {$::env(GLOBAL_ROUTE_REPAIR_DESIGN)} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -warn_on_max_buffer_count

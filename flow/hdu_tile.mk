@@ -40,10 +40,14 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 0
 export SCAN_NO_CHAIN_END =
 export SCAN_EN_MAX_FANOUT = 24
+export SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_LANE_HEIGHT = 4
+# Within windows of this width, in um, each lane's flops are chained clock by clock
+export SCAN_CLOCK_WINDOW = 10
 
 # Placement
 export PLACE_DENSITY = 0.66
+export PLACE_TIMING_DRIVEN = 1
 export REPAIR_TIMING_AT_PLACE = 1
 export TIMING_FOCUS = alloc_request* alloc_grant* core_* issue_*
 
@@ -69,6 +73,7 @@ export HOLD_MARGIN = 10
 # Global route
 export MIN_CLOCK_ROUTING_LAYER = M4
 export GLOBAL_ROUTE_REPAIR = 1
+export GLOBAL_ROUTE_REPAIR_DESIGN = 1
 export ROUTING_LAYER_ADJUSTMENT = M2-M5 0.25
 
 # Detailed route

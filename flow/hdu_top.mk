@@ -31,12 +31,27 @@ export ALLOCATOR_CELLS = u_allocator.
 export ALLOCATOR_REGION = 40 24
 export COLUMN_CELLS = g_column\[%d\].u_column.
 export COLUMN_REGION_DEPTH = 10
+# The output FIFOs, the return lanes, the response ready registers and the registers
+# that sample axil_aresetn go to the east band, where their pins are. With the FIFOs'
+# entries there too, only the lanes cross into the band, not both the entries' outputs
+# and the bypass. The request lanes, which merge the columns along the strip, and the
+# credit counters, which close the allocation loop, stay with the placer and the
+# allocator. The logic that these registers and the accelerator inputs drive joins
+# them, a few levels deep, since synthesis gives it no module prefix.
+export EAST_CELLS = g_port\[0\].u_output_fifo. g_port\[1\].u_output_fifo. g_port\[2\].u_output_fifo. \
+  g_return\[0\].u_return_lane. g_return\[1\].u_return_lane. g_return\[2\].u_return_lane. acc_rsp_ready \
+  u_reset_control.axil_
+export EAST_LOGIC_LEVELS = 4
 
 # Pins
 export PIN_LAYERS_VERTICAL = M5 M7
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_CORES = core_*
 export PIN_EAST = acc_* axil_*
+# The east edge is cut in thirds, the accelerator's ports from north to south
+export PIN_ACCELERATOR = acc_*
+export ACCELERATOR_PORTS = 3
+export PIN_REGISTERS = axil_*
 export PIN_WEST = scan_*
 export PIN_CLOCK = clk
 export PIN_RESET = rst_n
@@ -66,10 +81,17 @@ export SCAN_FIRST_PORT = 32
 # The reset registers' first stages sample the reset inputs, so no chain may end on them
 export SCAN_NO_CHAIN_END = *reset_first*
 export SCAN_EN_MAX_FANOUT = 24
+export SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_LANE_HEIGHT = 4
+# Within windows of this width, in um, each lane's flops are chained clock by clock
+export SCAN_CLOCK_WINDOW = 10
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Placement is for wire length alone. Timed on ideal clocks, the placer buffered the
+# lanes and core ports twice over, doubled the top's cell area and overflowed the
+# global route east of the strip. Repair after the scan stitch times the netlist.
+export PLACE_TIMING_DRIVEN = 0
 export REPAIR_TIMING_AT_PLACE = 1
 export TIMING_FOCUS = u_tile*/alloc_request* u_tile*/alloc_grant* u_tile*/issue_* acc_req_* core_* axil_*
 export FAST_ADDITIONAL_LIBS = $(TILE_RESULTS)/hdu_tile_ff.lib
@@ -79,7 +101,8 @@ export ADDITIONAL_GDS = $(TILE_RESULTS)/final.gds
 # The trunk runs from the corner pin up the west band and along the strip
 # centre to an H-tree over the four tile columns. Each tile clock pin has a
 # buffer of its own at the strip edge, and each octant's registers a tap from
-# which the tree builder works. Clock wires are estimated on M5.
+# which the tree builder works. The east band's registers hang on taps of their own,
+# fed from the eastern half of the H-tree. Clock wires are estimated on M5.
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_TCL = flow/hdu_top_trunk.tcl
 export TRUNK_SPACING = 60
@@ -100,25 +123,31 @@ export HOLD_MARGIN = 5
 # Global route
 # Signals use M2 to M7, and M8 and M9 carry only the supply mesh
 export MIN_CLOCK_ROUTING_LAYER = M4
-# Repair waits for the routed wires, since repair on the global routes added
-# over 10,000 hold buffers in the strip and the incremental route then failed
-export GLOBAL_ROUTE_REPAIR = 0
-export ROUTING_LAYER_ADJUSTMENT = M2-M7 0.25
+# Setup and hold are repaired on the global routes. Slew and load are not: that
+# repair buffered some 29,000 nets over and into the tiles, and its 15,000 extra
+# buffers stood in a wall across the strip where the router could not finish.
+export GLOBAL_ROUTE_REPAIR = 1
+export GLOBAL_ROUTE_REPAIR_DESIGN = 0
+# The lower layers keep a quarter of their tracks for pin access. The upper ones, which
+# carry the lanes across the strip and over the tiles, keep less, since about 5,000
+# tracks cross the strip's east end at a derate of 0.25 and more nets than that need them.
+export ROUTING_LAYER_ADJUSTMENT = M2-M3 0.25 M4-M7 0.15
 
 # Register balance
 # The tiles' clock pins, the octants' plain registers and the registers behind
 # each clock gate are delayed until all meet the latest of them. The tiles'
-# latency is read from their view, and they are aimed 25 ps early, since the
-# core ports feed them straight from the pins and fast-corner hold binds there.
+# latency is read from their view. They are aimed at the same time as the top's
+# registers: the tile pads hold at its own registered pins, core pins included,
+# so an early tile clock would only cost setup on the core ports.
 export CLOCK_BALANCE_TCL = flow/hdu_top_balance.tcl
 export BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export BALANCE_STEP = 21
 export BALANCE_TOLERANCE = 10
-export TILE_CLOCK_LEAD = 25
+export TILE_CLOCK_LEAD = 0
 
 # Detailed route
-# The strip beside the channel between the third and fourth tile columns is
-# the most crowded place, and the route there does not close, so it is bounded
-# in time and not repaired again on routed wires.
+# The route is bounded in time so that a crowded strip shows as markers rather
+# than as a run without end. Three rounds of repair on the extracted wires win back
+# what the long lanes and broadcasts lose between global and detailed routes.
 export ROUTE_TIME_LIMIT = 1200
-export ROUTED_REPAIR_ROUNDS = 0
+export ROUTED_REPAIR_ROUNDS = 3

@@ -123,8 +123,8 @@ foreach group $groups {
 puts [format "trunk: %d register groups aimed at %.1f ps" [llength $groups] $target]
 
 # Delay each group by buffers in front of its head until it meets the aim. The tiles
-# are aimed a little earlier, since at the fast corner their own trees gain less than
-# the top's gated branches, and core ports feed the tiles with no register between.
+# can be aimed a little earlier (TILE_CLOCK_LEAD), for hold on the core ports that
+# feed them with no register between.
 set added 0
 set top_target $target
 foreach group $groups {

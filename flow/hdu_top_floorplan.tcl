@@ -117,6 +117,45 @@ proc guide_cells {name prefixes x1 y1 x2 y2} {
   puts [format "%s: %d cells guided to (%.1f %.1f) (%.1f %.1f)" $name $members $x1 $y1 $x2 $y2]
 }
 
+# Add the logic that a group's registers or ports drive, a few levels deep, to the group.
+# Synthesis gives combinational cells no module prefix, and the placer keeps every cell
+# outside a group out of its region, so without this the FIFOs' selects and the return
+# lanes' decode would stand at the band's edge.
+proc grow_group {name ports levels} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set frontier [$group getInsts]
+  set nets {}
+  foreach port $ports {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set added 0
+  for {set level 0} {$level < $levels} {incr level} {
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set frontier {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [$load getGroup] != "NULL" || [[$load getMaster] isBlock] \
+            || [regexp {^(SDF|DFF|ICG)} [[$load getMaster] getName]]} {
+          continue
+        }
+        $group addInst $load
+        lappend frontier $load
+        incr added
+      }
+    }
+    set nets {}
+  }
+  puts [format "%s: %d cells of logic added, %d levels deep" $name $added $levels]
+}
+
 # Guide the allocator to the strip centre
 set strip_bottom [expr {[[[dict get $tiles 4] getBBox] yMax] / double($dbu)}]
 set strip_top [expr {[[[dict get $tiles 0] getBBox] yMin] / double($dbu)}]
@@ -145,6 +184,20 @@ dict for {index inst} $tiles {
   guide_cells column$index [list [format $::env(COLUMN_CELLS) $index]] $x1 $y1 $x2 $y2
 }
 
+# Guide the output FIFOs and return lanes into the east band, beside the accelerator pins
+# that their head and response registers serve
+set core_box [$block getCoreArea]
+guide_cells east_end [split $::env(EAST_CELLS)] [expr {$tiles_right + $halo}] \
+  [expr {[$core_box yMin] / double($dbu)}] [expr {[$core_box xMax] / double($dbu)}] \
+  [expr {[$core_box yMax] / double($dbu)}]
+set accelerator_inputs {}
+foreach name [ports_matching $::env(PIN_ACCELERATOR)] {
+  if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+    lappend accelerator_inputs $name
+  }
+}
+grow_group east_end $accelerator_inputs $::env(EAST_LOGIC_LEVELS)
+
 # Fix the clock at the southwest corner and the reset beside it
 set horizontal_layers $::env(PIN_LAYERS_HORIZONTAL)
 set vertical_layers $::env(PIN_LAYERS_VERTICAL)
@@ -164,8 +217,19 @@ dict for {core names} [ports_by_core $::env(PIN_CORES) 32] {
     -region $side:[expr {$x + $::env(PIN_CORNER_AVOIDANCE)}]-[expr {$x + $span - $::env(PIN_CORNER_AVOIDANCE)}]
 }
 
-# Accelerator and AXI4-Lite ports east, scan west beside the strip
-set_io_pin_constraint -pin_names [ports_matching $::env(PIN_EAST)] -region right:*
+# Accelerator ports east, each port's in a third of the edge from north to south, so that
+# its FIFO's select and load trees stay short. The AXI4-Lite ports share the middle third.
+set core_bottom [expr {[$core_box yMin] / double($dbu)}]
+set third [expr {([$core_box yMax] - [$core_box yMin]) / 3.0 / $dbu}]
+dict for {port names} [ports_by_core $::env(PIN_ACCELERATOR) $::env(ACCELERATOR_PORTS)] {
+  set top [expr {$core_bottom + (3 - $port) * $third - $::env(PIN_CORNER_AVOIDANCE)}]
+  set bottom [expr {$core_bottom + (2 - $port) * $third + $::env(PIN_CORNER_AVOIDANCE)}]
+  set_io_pin_constraint -pin_names $names -region right:$bottom-$top
+}
+set_io_pin_constraint -pin_names [ports_matching $::env(PIN_REGISTERS)] \
+  -region right:[expr {$core_bottom + $third}]-[expr {$core_bottom + 2 * $third}]
+
+# Scan ports west beside the strip
 set_io_pin_constraint -pin_names [ports_matching $::env(PIN_WEST)] \
   -region left:$strip_bottom-$strip_top
 place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layers \

@@ -47,6 +47,36 @@ proc gated_nets {net} {
   return $found
 }
 
+# Add a tap for a group's plain registers and one for its clock gates, each at the
+# mean place of its sinks, and return the nets that the tree builder is to work from
+proc add_taps {sinks column side input} {
+  if {![dict exists $sinks $column,$side]} {
+    return {}
+  }
+  set groups [dict create tap {} gates {}]
+  foreach member [dict get $sinks $column,$side] {
+    set master [[[[lindex $member 0] getInst] getMaster] getName]
+    dict lappend groups [expr {[string match ICG* $master] ? "gates" : "tap"}] $member
+  }
+  set nets {}
+  dict for {kind members} $groups {
+    if {[llength $members] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set tap_net [add_clock_buffer clock_${kind}_${column}_$side $::env(TAP_BUFFER) $x $y $input]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend nets $tap_net {*}[gated_nets $tap_net]
+    puts [format "trunk: %s %s %s at (%.1f %.1f) with %d sinks" $kind $column $side $x $y [llength $members]]
+  }
+  return $nets
+}
+
 # Find the tiles' clock pins and the strip between the rows
 set tile_pins {}
 set strip_bottom 0
@@ -72,7 +102,15 @@ if {[llength $tile_pins] != 8 || [llength $columns] != 4} {
 }
 puts [format "trunk: strip %.2f to %.2f um, tile clock columns %s" $strip_bottom $strip_top $columns]
 
-# Sort the top's clock sinks into the eight octants, by column and side of the strip centre
+# Sort the top's clock sinks into the eight octants, by column and side of the strip centre.
+# Sinks in the east band, beyond the last tile column, form a fifth column of their own, so
+# that its registers are not reached from a tap in the strip.
+set tiles_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hdu_tile"} {
+    set tiles_east [expr {max($tiles_east, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
 set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -85,6 +123,9 @@ foreach iterm [$clock_net getITerms] {
     if {abs($x - [lindex $columns $index]) < abs($x - [lindex $columns $column])} {
       set column $index
     }
+  }
+  if {$x > $tiles_east} {
+    set column east
   }
   set side [expr {$y >= $centre_y ? "north" : "south"}]
   dict lappend sinks $column,$side [list $iterm $x $y]
@@ -141,31 +182,16 @@ foreach half {0 1} {
     # Feed each octant's plain registers from one tap and its clock gates from another,
     # so that the registers behind each gate can be balanced on their own
     foreach side {north south} {
-      if {![dict exists $sinks $column,$side]} {
-        continue
-      }
-      set groups [dict create tap {} gates {}]
-      foreach member [dict get $sinks $column,$side] {
-        set master [[[[lindex $member 0] getInst] getMaster] getName]
-        dict lappend groups [expr {[string match ICG* $master] ? "gates" : "tap"}] $member
-      }
-      dict for {kind members} $groups {
-        if {[llength $members] == 0} {
-          continue
-        }
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-        set tap_net [add_clock_buffer clock_${kind}_${column}_$side $::env(TAP_BUFFER) $x $y $column_net]
-        foreach member $members {
-          set iterm [lindex $member 0]
-          $iterm disconnect
-          $iterm connect $tap_net
-        }
-        lappend clock_nets $tap_net {*}[gated_nets $tap_net]
-        puts [format "trunk: %s %d %s at (%.1f %.1f) with %d sinks" $kind $column $side $x $y [llength $members]]
-      }
+      lappend clock_nets {*}[add_taps $sinks $column $side $column_net]
     }
   }
+}
+
+# Feed the east band from a column buffer of its own on the eastern half's branch
+set east_x [expr {($tiles_east + [[$block getDieArea] xMax] / double($dbu)) / 2}]
+set east_net [add_clock_buffer clock_column_east $::env(TRUNK_BUFFER) $east_x $centre_y $half_net]
+foreach side {north south} {
+  lappend clock_nets {*}[add_taps $sinks east $side $east_net]
 }
 
 # Route the trunk at double width and spacing

@@ -71,14 +71,16 @@ proc remove_dangling {insts} {
   }
 }
 
-# Collect the scan flops with their centres
+# Collect the scan flops with their centres, clock nets and windows along x
+set window [expr {round($::env(SCAN_CLOCK_WINDOW) * $dbu)}]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend flops [list $inst $x $y]
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst $x $y $clock [expr {$x / $window}]]
   }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -111,11 +113,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend members $flop
       }
     }
-    if {$lane % 2 == 0} {
-      set members [lsort -integer -increasing -index 1 $members]
-    } else {
-      set members [lsort -integer -decreasing -index 1 $members]
-    }
+
+    # Take each window's flops clock by clock, so that few links join registers on
+    # different branches of the tree, whose skew would cost hold buffers. The sorts
+    # are stable, so each sorts within the order of the one before.
+    set direction [expr {$lane % 2 == 0 ? "-increasing" : "-decreasing"}]
+    set members [lsort -integer $direction -index 1 $members]
+    set members [lsort -ascii -index 3 $members]
+    set members [lsort -integer $direction -index 4 $members]
     set ordered [concat $ordered $members]
   }
 
@@ -164,10 +169,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName]]
 }
 
+# Buffer every port that switches, scan ports included now that the chains reach them.
+# Each input then drives its logic from a buffer at its pin, and each output is driven
+# by one, so that the level's timing no longer depends on the wire beyond its edge.
+buffer_ports
+
+# Keep each port's net to its buffer as it is, so that later repairs size the port
+# buffers but never fold one into the logic. The clock and scan_en nets are left free
+# for the tree builder and the scan_en tree.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"
+      || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Buffer scan_en, then repair and legalize
 set_max_fanout $::env(SCAN_EN_MAX_FANOUT) [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Put a buffer at the scan_en pin too, which buffer_ports leaves out under case analysis
+set scan_en_buffer [insert_buffer -buffer_cell $::env(SCAN_EN_BUFFER) -net [get_nets -of_objects [get_ports scan_en]] \
+  -buffer_name scan_en_port -net_name scan_en_port]
+set_dont_touch $scan_en_buffer
 detailed_placement
 
 # Repair setup on the placed netlist
