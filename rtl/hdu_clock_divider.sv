@@ -4,7 +4,6 @@ module hdu_clock_divider (
   input  logic scan_en,
   input  logic core_reset_n,
   input  logic axil_reset_first_n,
-  input  logic axil_sampled_n,
   output logic clk_axi,
   output logic axil_phase
 );
@@ -15,7 +14,7 @@ module hdu_clock_divider (
 
   // Hold the gate open while both domains are in reset
   always_ff @(posedge clk) begin
-    hold_open <= !core_reset_n && !(axil_reset_first_n && axil_sampled_n);
+    hold_open <= !core_reset_n && !axil_reset_first_n;
   end
 
   // Toggle freely otherwise

@@ -6,7 +6,6 @@ module hdu_reset_control (
   input  logic axil_aresetn,
   output logic core_reset_n,
   output logic axil_reset_first_n,
-  output logic axil_sampled_n,
   output logic axil_reset_n
 );
 
@@ -16,13 +15,6 @@ module hdu_reset_control (
   always_ff @(posedge clk) begin
     core_reset_first_n <= rst_n;
     core_reset_n <= core_reset_first_n;
-  end
-
-  // Sample axil_aresetn in clk as well
-  // The divider's hold condition needs a view of the AXI4-Lite reset that does not depend on
-  // clk_axi, or a start from unknown state never produces a clk_axi edge.
-  always_ff @(posedge clk) begin
-    axil_sampled_n <= axil_aresetn;
   end
 
   // Register axil_aresetn twice in clk_axi

@@ -56,7 +56,6 @@ module hdu_top
   logic clk_axi;
   logic core_reset_n;
   logic axil_reset_first_n;
-  logic axil_sampled_n;
   logic axil_reset_n;
   logic table_reset;
   logic gate_override;
@@ -105,7 +104,6 @@ module hdu_top
     .axil_aresetn(axil_aresetn),
     .core_reset_n(core_reset_n),
     .axil_reset_first_n(axil_reset_first_n),
-    .axil_sampled_n(axil_sampled_n),
     .axil_reset_n(axil_reset_n)
   );
 
@@ -114,7 +112,6 @@ module hdu_top
     .scan_en(scan_en),
     .core_reset_n(core_reset_n),
     .axil_reset_first_n(axil_reset_first_n),
-    .axil_sampled_n(axil_sampled_n),
     .clk_axi(clk_axi),
     .axil_phase(axil_phase)
   );

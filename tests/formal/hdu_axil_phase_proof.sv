@@ -3,8 +3,7 @@ module hdu_axil_phase_proof (
   input logic clk,
   input logic scan_en,
   input logic core_reset_n,
-  input logic axil_reset_first_n,
-  input logic axil_sampled_n
+  input logic axil_reset_first_n
 );
 
   logic clk_axi;
@@ -19,7 +18,6 @@ module hdu_axil_phase_proof (
     .scan_en(scan_en),
     .core_reset_n(core_reset_n),
     .axil_reset_first_n(axil_reset_first_n),
-    .axil_sampled_n(axil_sampled_n),
     .clk_axi(clk_axi),
     .axil_phase(axil_phase)
   );
