@@ -52,7 +52,7 @@ ci: function function-tile early floorplan-check eqcheck-placed formal formal-ca
 	@echo "ci: every landing check ran"
 
 # Whole sign-off at both levels, tile first, then the own checks on its runs
-signoff: build-dir hdu_tile-gds hdu_top-gds
+signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps
 	@status=0; \
 	$(SIGNOFF) run signoff/hdu_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/hdu_top.toml || status=1; \

@@ -687,4 +687,9 @@ calls per 1,000 cycles. Results on netlists are in the run records.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet.
+RTL freeze has not been declared. The four-state start-up check shows that
+from unknown register values the clock divider never produces a ``clk_axi``
+edge, because its hold condition reads only the ``clk_axi`` register of
+``axil_aresetn``. A ``clk`` sample of the port cured that in simulation but
+could not meet setup and hold together, so it was taken out again, and the
+divider needs another change before the RTL can be frozen.

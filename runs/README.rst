@@ -69,3 +69,43 @@ this file give the cause and fix of each.
      - 2,680
      - 91,186
      - ``r06_top_first_route.rst``
+   * - R6
+     - tile
+     - routed, port buffers and 60 ps hold pad
+     - +26.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r08_closure.rst``
+   * - R7
+     - top
+     - routed, east-band guides, clock-by-clock scan stitch
+     - +7.9
+     - 0
+     - met
+     - 0
+     - 0
+     - 91,186
+     - ``r08_closure.rst``
+   * - R8
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +28.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r08_closure.rst``
+   * - R9
+     - top
+     - whole sign-off, open items only
+     - +18.8 (flat)
+     - 0
+     - +6.3 (FF, flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r09_top_signoff.rst``
