@@ -17,21 +17,30 @@ worst drop of that map, so the colour scales of the maps differ.
      - Budget at virus power
      - Map
    * - tile, VDD
-     - 2.21 mV
+     - 2.22 mV
      - 0.32%
      - 0.4%
      - ``doc/images/hdu_tile_ir_VDD.png``
    * - tile, VSS
-     - 2.33 mV
-     - 0.33%
+     - 2.58 mV
+     - 0.37%
      - 0.4%
      - ``doc/images/hdu_tile_ir_VSS.png``
+   * - top, VDD
+     - 10.35 mV
+     - 1.48%
+     - 2.0%
+     - ``doc/images/hdu_top_ir_VDD.png``
+   * - top, VSS
+     - 12.78 mV
+     - 1.83%
+     - 2.0%
+     - ``doc/images/hdu_top_ir_VSS.png``
 
-Source: the tile's whole sign-off run of record R4 (tile power 12.21 mW at
-the virus workload). The top's maps, and the sum over the eight tile
-placements against 3% at 1.25 times virus power, wait for a top layout
-without router shorts, since the top's extraction and power analysis did
-not run on the first routed top. No hot-spot repair has been made, so there
-is no after-repair map yet.
-
-Which cells sit under the tile's hot spots was not examined.
+Sources: the tile's whole sign-off run R8 (12.77 mW at the virus workload)
+and the top's ``power`` and ``ir`` run on the layout of R9 (143.3 mW, the
+tiles counted at their own run's power). The sum over the eight tile
+placements is in the record of the top's sign-off: the worst is u_tile5 on
+VSS at 2.62% at 1.25 times virus power, against 3%. No hot-spot repair has
+been made, so there are no after-repair maps. Which cells sit under the hot
+spots was not examined.
