@@ -24,3 +24,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.034]
+
+# Outline at RTL freeze: square tile from 60% starting utilization, 84.9 x 85.1 um
+[[goal]]
+figure = "die_area_um2"
+min = 7150
+max = 7300

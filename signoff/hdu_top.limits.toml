@@ -57,3 +57,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_dispatch_per_kcycle"
 min = 2850
+
+# Outline at RTL freeze: two rows of four tiles, strip, channels and east band, 383.8 x 237.6 um
+[[goal]]
+figure = "die_area_um2"
+min = 90300
+max = 92100
