@@ -66,14 +66,19 @@ formal: build-dir
 	@grep -q "DONE (PASS" build/formal/axil_phase/status 2>/dev/null || grep "DONE (PASS" build/formal_axil_phase.log
 	@echo "formal: axil_phase proof PASS"
 
-# Show the proof failing on a divider that toggles the phase at every edge
+# Show the proof failing on each bad divider
+FORMAL_CASES = tests/cases/axil_phase_every_edge.patch tests/cases/divider_gate_open_in_hold.patch
+
 formal-cases: build-dir
-	rm -rf build/formal/case && mkdir -p build/formal/case
-	cp -r rtl tests build/formal/case/
-	cd build/formal/case && patch -s -p1 < $(CURDIR)/tests/cases/axil_phase_every_edge.patch
-	cd build/formal/case && ! sby -f -d run tests/formal/axil_phase.sby > run.log 2>&1
-	grep -q "DONE (FAIL" build/formal/case/run.log
-	@echo "formal-cases: the proof fails on the bad divider, as it must"
+	@for case in $(FORMAL_CASES); do \
+	  rm -rf build/formal/case && mkdir -p build/formal/case && \
+	  cp -r rtl tests build/formal/case/ && \
+	  (cd build/formal/case && patch -s -p1 < $(CURDIR)/$$case) && \
+	  (cd build/formal/case && ! sby -f -d run tests/formal/axil_phase.sby > run.log 2>&1) && \
+	  grep -q "DONE (FAIL" build/formal/case/run.log && \
+	  echo "formal-cases: the proof fails on $$case, as it must" || \
+	  { echo "formal-cases: the proof did not fail on $$case"; exit 1; }; \
+	done
 
 # Hand-off views for chip integration
 # The parasitics come from the sign-off command's own extraction, so make signoff must have run.

@@ -15,6 +15,7 @@
     "rtl/hdu_request_lane.sv",
     "rtl/hdu_reset_control.sv",
     "rtl/hdu_return_lane.sv",
+    "rtl/hdu_synchronizer.sv",
     "rtl/hdu_route_table.sv",
     "rtl/hdu_tile.sv",
     "rtl/hdu_top.sv",

@@ -63,12 +63,20 @@ set_output_delay {*}$axil_outside -min 0 $axil_outputs
 set_output_delay {*}$core_outside -max 450 -add_delay [get_ports axil_phase]
 set_output_delay {*}$core_outside -min 0 -add_delay [get_ports axil_phase]
 
-# Give axil_phase a full clk_axi period against its clk_axi budget. Its register toggles only at
-# the clk edges at which the divider's gate passes a pulse, so no change starts at the clk edge in
-# between. The formal proof in tests/formal (make formal) shows this for every state.
+# Give axil_phase a full clk_axi period against its clk_axi budget. The divider changes it only at
+# a clk edge that is followed by a clk edge without a clk_axi pulse, so the next clk_axi edge is at
+# least two clk periods later. The formal proof in tests/formal (make formal) shows this for every
+# state and input sequence.
 set phase_register [get_cells u_clock_divider.axil_phase*]
 set_multicycle_path 2 -setup -start -from $phase_register -to [get_clocks clk_axi]
 set_multicycle_path 1 -hold -start -from $phase_register -to [get_clocks clk_axi]
+
+# AXI4-Lite reset into the divider
+# The divider sees axil_aresetn through a synchronizer in clk, because clk_axi is stopped while
+# both domains are in reset. The path into its first stage is bounded by the port's outside budget
+# and 500 ps inside the block, and keeps its hold check.
+set_max_delay -ignore_clock_latency 1500 -from [get_ports axil_aresetn] \
+  -to [get_cells u_reset_control.u_axil_reset_synchronizer.first_stage*]
 
 # Scan chain ports
 set_input_delay {*}$core_outside -max 450 [get_ports scan_in*]

@@ -42,6 +42,7 @@
       "rtl/hdu_request_lane.sv",
       "rtl/hdu_reset_control.sv",
       "rtl/hdu_return_lane.sv",
+      "rtl/hdu_synchronizer.sv",
       "rtl/hdu_top.sv",
       "tests/hdu_accelerator_model.sv",
       "tests/hdu_core_model.sv",

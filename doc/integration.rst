@@ -49,8 +49,12 @@ new value at a ``clk`` edge, the next ``clk`` edge is a ``clk_axi`` edge.
 Because ``axil_phase`` is also timed at core rate, with 450 ps left for
 your logic, fast and slow parts show the same edge. The phase stays the same
 across either reset alone, and you need to align only once after power-up.
-During a joint reset ``clk_axi`` runs at core rate and ``axil_phase`` is
-held at 0, so align after the joint reset has ended.
+During a joint reset the block stops ``clk_axi`` once the AXI4-Lite
+domain has taken its reset, and holds ``axil_phase`` at 0. The divider
+restarts with a new phase when either reset is released, so align again
+after a joint reset. ``axil_aresetn`` must be held low for at least 8
+``clk_axi`` cycles, and both resets together for at least 16 ``clk`` cycles
+(*Masbate-HDU interface*, section Reset behaviour).
 
 The port budgets that your logic must meet are given in *Masbate-HDU
 specification*, section Timing budgets.

@@ -46,10 +46,12 @@ budget of 450 ps, in addition to the 1,000 ps AXI4-Lite budget on
 ``clk_axi``.
 
 The divider runs freely. Neither reset alone stops or restarts it, so the
-phase that you have aligned to stays the same across either reset. While both
-resets are asserted together the divider is held with its gate open,
-``clk_axi`` then runs at the core rate, and ``axil_phase`` is held at 0.
-When either reset is released the divider starts toggling again.
+phase that you have aligned to stays the same across either reset. When both
+resets are asserted together, the divider first lets the AXI4-Lite domain
+take its reset at the normal rate, then stops ``clk_axi`` and holds
+``axil_phase`` at 0. ``clk_axi`` never has two rising edges on consecutive
+``clk`` edges. When either reset of a joint reset is released, the divider
+restarts with a new phase, so align to it again after a joint reset.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -74,9 +76,8 @@ Reset behaviour
        ``WEIGHT3``, the master routing table and the tiles' copies
      - Calls in flight, which go on and complete; the divider
    * - Both
-     - 8 ``clk`` cycles with both low together, then each held for its own
-       minimum
-     - Everything above; the divider is reset
+     - 16 ``clk`` cycles with both low together
+     - Everything above; the divider restarts with a new phase
      -
 
 While the logic behind a port is in reset, that port accepts nothing: in the
@@ -92,6 +93,28 @@ and which one is free. Release follows the same count: after ``rst_n`` is
 first sampled high at edge 0, ``core_req_ready`` and ``acc_rsp_ready`` can be
 high after edge 3 at the earliest (``core_req_ready`` only when
 ``CONTROL.enable`` is set).
+
+``axil_aresetn`` is sampled by a two-register synchronizer in ``clk``, and
+the divider passes it on to the AXI4-Lite domain at a ``clk_axi`` edge. Count
+the ``clk`` edge at which the synchronizer first samples ``axil_aresetn``
+low as edge 0. The AXI4-Lite domain takes its reset at the second ``clk_axi``
+edge after edge 2 (edge 5 or 6), and every AXI4-Lite port is quiet after
+it. A transfer at an earlier ``clk_axi`` edge either completes normally or
+is lost with the reset, and which one is free. Release follows the same
+count from the edge at which the synchronizer first samples
+``axil_aresetn`` high. The divider releases the domain after edge 2, or
+after edge 7 when it restarts at the same time after a joint reset, and the
+domain leaves reset at the first ``clk_axi`` edge after that.
+``axil_awready``, ``axil_wready`` and ``axil_arready`` can be high after the
+next ``clk_axi`` edge at the earliest.
+
+During a joint reset, count the ``clk`` edge at which the later of the two
+resets is first sampled low (by the synchronizer for ``axil_aresetn``) as
+edge 0. The AXI4-Lite domain takes its reset as above, and the divider
+passes no ``clk_axi`` edge from edge 8 at the latest. ``axil_phase`` reads
+0 after that edge. When the first of the two resets is released, count the
+edge at which it is first sampled high as edge 0: the divider restarts, and
+edge 4 is the first ``clk_axi`` edge.
 
 After ``axil_aresetn`` alone, ``CONTROL.enable`` is 0, so every
 ``core_req_ready`` is low until software has written the routing table and

@@ -325,14 +325,30 @@ alternate rising edges of ``clk``, and paths between the two clocks are
 timed as one clock family.
 
 The divider runs freely. Neither reset alone stops it, and the phase that
-the NIC has aligned to stays the same across either reset. The divider is
-reset only while both resets are asserted. It then holds the gate open,
-which lets the AXI4-Lite domain see core-rate edges at power-up and take
-its synchronous reset. ``axil_aresetn`` passes through two ``clk_axi``
-registers. The first feeds the divider's reset condition and the second is
-the reset of the AXI4-Lite domain. The short first period after a joint
-reset thus falls while that domain is still in reset, and the first period
-that the domain sees out of reset is two core periods long.
+the NIC has aligned to stays the same across either reset. ``axil_aresetn``
+is brought into ``clk`` by a two-register synchronizer
+(``hdu_synchronizer``), and the divider alone decides when the AXI4-Lite
+domain is reset and released: its ``clk`` register ``axil_release`` feeds
+the domain's one reset register in ``clk_axi``. All of the divider's state
+is in ``clk`` and follows from the two resets, so a joint reset leaves it
+known whatever state it started from.
+
+The divider is stopped only while both resets are asserted. It first holds
+``axil_release`` low for four ``clk`` cycles, in which the AXI4-Lite domain
+sees at least two ``clk_axi`` edges and takes its synchronous reset, and
+then closes the gate and holds ``axil_phase`` at 0. When either reset is
+released the divider restarts, and it keeps ``axil_release`` low for four
+more ``clk`` cycles, so that the domain takes its reset again from the new
+phase before it is released. The gate never passes two consecutive ``clk``
+edges, so every path that starts at a ``clk_axi`` register has a full
+``clk_axi`` period in every state. The formal proof in ``tests/formal``
+shows this, and that ``axil_phase`` never changes at a ``clk`` edge that is
+followed by a ``clk_axi`` edge.
+
+The path from ``axil_aresetn`` into the synchronizer is timed under a
+maximum delay of 1,500 ps, the port's 1,000 ps outside budget and 500 ps in
+the block, and keeps its hold check. The sign-off configuration lists it as
+a synchronizer crossing.
 
 ``axil_phase`` is a ``clk`` register that toggles at each ``clk`` edge that
 the divider's gate passes, that is at each ``clk_axi`` edge. The NIC
@@ -378,15 +394,17 @@ clear, counted in the following table.
      - 4 ``clk``
      - 8 ``clk``
    * - ``axil_aresetn`` alone
-     - Two ``clk_axi`` registers, then one edge in the register file
-     - 3 ``clk_axi``
+     - Two synchronizer registers, ``axil_release``, the domain's reset
+       register at the next ``clk_axi`` edge, then one ``clk_axi`` edge in
+       the register file
+     - 7 ``clk``
      - 8 ``clk_axi``
    * - Both
-     - ``rst_n`` through two registers and ``axil_aresetn`` through the
-       first ``clk_axi`` register, one edge to reset the divider, then the
-       second register and one edge in the register file at core rate
-     - 5 ``clk``
-     - 8 ``clk`` together, then each its own minimum
+     - The later reset through its registers, ``axil_release``, four
+       ``clk`` cycles of the divider's count and one edge to stop the
+       divider, with the synchronizer one edge late
+     - 10 ``clk``
+     - 16 ``clk`` together
 
 In ``func`` mode ``clk`` and ``clk_axi`` run and ``scan_en`` is 0. In
 ``shift`` mode ``scan_en`` is 1, all clock gates pass the clock through

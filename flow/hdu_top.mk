@@ -31,8 +31,8 @@ export ALLOCATOR_CELLS = u_allocator.
 export ALLOCATOR_REGION = 40 24
 export COLUMN_CELLS = g_column\[%d\].u_column.
 export COLUMN_REGION_DEPTH = 10
-# The output FIFOs, the return lanes, the response ready registers and the registers
-# that sample axil_aresetn go to the east band, where their pins are. With the FIFOs'
+# The output FIFOs, the return lanes, the response ready registers and the synchronizer
+# of axil_aresetn go to the east band, where their pins are. With the FIFOs'
 # entries there too, only the lanes cross into the band, not both the entries' outputs
 # and the bypass. The request lanes, which merge the columns along the strip, and the
 # credit counters, which close the allocation loop, stay with the placer and the
@@ -40,7 +40,7 @@ export COLUMN_REGION_DEPTH = 10
 # them, a few levels deep, since synthesis gives it no module prefix.
 export EAST_CELLS = g_port\[0\].u_output_fifo. g_port\[1\].u_output_fifo. g_port\[2\].u_output_fifo. \
   g_return\[0\].u_return_lane. g_return\[1\].u_return_lane. g_return\[2\].u_return_lane. acc_rsp_ready \
-  u_reset_control.axil_
+  u_reset_control.u_axil_reset_synchronizer.
 export EAST_LOGIC_LEVELS = 4
 
 # Pins
@@ -78,8 +78,8 @@ export BUMP_STRAP_WIDTH = 1.6
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_FIRST_PORT = 32
-# The reset registers' first stages sample the reset inputs, so no chain may end on them
-export SCAN_NO_CHAIN_END = *reset_first*
+# The reset registers' and the synchronizer's first stages sample the reset inputs, so no chain may end on them
+export SCAN_NO_CHAIN_END = *reset_first* *first_stage*
 export SCAN_EN_MAX_FANOUT = 24
 export SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_LANE_HEIGHT = 4

@@ -55,7 +55,8 @@ module hdu_top
 
   logic clk_axi;
   logic core_reset_n;
-  logic axil_reset_first_n;
+  logic axil_reset_seen_n;
+  logic axil_release;
   logic axil_reset_n;
   logic table_reset;
   logic gate_override;
@@ -102,8 +103,9 @@ module hdu_top
     .clk_axi(clk_axi),
     .rst_n(rst_n),
     .axil_aresetn(axil_aresetn),
+    .axil_release(axil_release),
     .core_reset_n(core_reset_n),
-    .axil_reset_first_n(axil_reset_first_n),
+    .axil_reset_seen_n(axil_reset_seen_n),
     .axil_reset_n(axil_reset_n)
   );
 
@@ -111,9 +113,10 @@ module hdu_top
     .clk(clk),
     .scan_en(scan_en),
     .core_reset_n(core_reset_n),
-    .axil_reset_first_n(axil_reset_first_n),
+    .axil_reset_seen_n(axil_reset_seen_n),
     .clk_axi(clk_axi),
-    .axil_phase(axil_phase)
+    .axil_phase(axil_phase),
+    .axil_release(axil_release)
   );
 
   assign table_reset = !axil_reset_n;

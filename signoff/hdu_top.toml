@@ -46,3 +46,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=virus"
+
+# The divider samples the AXI4-Lite reset in clk, since clk_axi is stopped while both domains are in reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["axil_aresetn"]
+modes = ["func"]
+reason = "axil_aresetn is timed on clk_axi and sampled by a two-register synchronizer in clk for the divider's hold, under a maximum delay"
