@@ -65,11 +65,11 @@ define run_eqcheck
 	cd $(call eqcheck_dir,$(1)) && $(EQCHECK) --config job.yaml
 endef
 
-.PHONY: eqcheck-tile eqcheck-top
-eqcheck-tile: $(TILE_NETLIST)
+.PHONY: equivalence-tile equivalence-top
+equivalence-tile: $(TILE_NETLIST)
 	$(call run_eqcheck,hdu_tile,$(TILE_NETLIST),)
 
-eqcheck-top: $(TOP_NETLIST)
+equivalence-top: $(TOP_NETLIST)
 	$(call run_eqcheck,hdu_top,$(TOP_NETLIST),--blackbox hdu_tile)
 
 # ---------------------------------------------------------------------------
