@@ -12,7 +12,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all ci function function-tile early early-tile early-top floorplan-check eqcheck-placed signoff build-dir
+.PHONY: all ci function function-tile early early-tile early-top floorplan-check equivalence-placed signoff build-dir
 
 # Build folder
 # A clean checkout has no build link, so the folder is made in place.
@@ -43,12 +43,12 @@ floorplan-check: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory hdu_tile-check-cases hdu_top-check-cases
 
 # Equivalence of the placed, scan-stitched netlists against the RTL
-eqcheck-placed: hdu_tile-place hdu_top-place
-	$(MAKE) --no-print-directory eqcheck-tile TILE_NETLIST=build/hdu_tile/5_scan_stitch.v
-	$(MAKE) --no-print-directory eqcheck-top TOP_NETLIST=build/hdu_top/5_scan_stitch.v
+equivalence-placed: hdu_tile-place hdu_top-place
+	$(MAKE) --no-print-directory equivalence-tile TILE_NETLIST=build/hdu_tile/5_scan_stitch.v
+	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_stitch.v
 
 # Landing checks
-ci: function function-tile early floorplan-check eqcheck-placed formal formal-cases model-test
+ci: function function-tile early floorplan-check equivalence-placed formal formal-cases model-test
 	@echo "ci: every landing check ran"
 
 # Whole sign-off at both levels, tile first, then the own checks on its runs
