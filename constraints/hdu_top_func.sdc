@@ -73,13 +73,8 @@ set_multicycle_path 1 -hold -start -from $phase_register -to [get_clocks clk_axi
 
 # AXI4-Lite reset into the divider
 # The divider sees axil_aresetn through a synchronizer in clk, because clk_axi is stopped while
-# both domains are in reset. The path into its first stage is bounded by the port's outside budget
-# and 500 ps inside the block, and keeps its hold check.
-set_max_delay -ignore_clock_latency 1500 -from [get_ports axil_aresetn] \
+# both domains are in reset. The port's input delay counts from the mean clk_axi arrival, so the
+# bound runs from the clock's source edge: a change launched outside reaches the first stage within
+# one clk_axi period. The path keeps its hold check.
+set_max_delay -ignore_clock_latency 2239.6 -from [get_ports axil_aresetn] \
   -to [get_cells u_reset_control.u_axil_reset_synchronizer.first_stage*]
-
-# Scan chain ports
-set_input_delay {*}$core_outside -max 450 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 450 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

@@ -346,8 +346,10 @@ shows this, and that ``axil_phase`` never changes at a ``clk`` edge that is
 followed by a ``clk_axi`` edge.
 
 The path from ``axil_aresetn`` into the synchronizer is timed under a
-maximum delay of 1,500 ps, the port's 1,000 ps outside budget and 500 ps in
-the block, and keeps its hold check. The sign-off configuration lists it as
+maximum delay of one ``clk_axi`` period (2,239.6 ps) from the clock's source
+edge. Because the port's 1,000 ps input delay counts from the mean
+``clk_axi`` arrival, this leaves the path in the block about 700 ps at SS.
+The path keeps its hold check. The sign-off configuration lists it as
 a synchronizer crossing.
 
 ``axil_phase`` is a ``clk`` register that toggles at each ``clk`` edge that

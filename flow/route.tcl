@@ -30,6 +30,12 @@ puts "8_route: $antenna_rules layers with antenna rules, $antenna_nets nets over
 # Repair timing on extracted wires where the route lost it
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+
+# Pick the port budgets' reference pins again on the extracted wires, as sign-off does. The SDC
+# was read on estimated wires, where the register nearest the mean arrival was another one.
+# Extract once more, since the SDC's port loads are timed wrongly until the wires are read again.
+constrain_built_tree
+extract_parasitics -for_timing
 report_corner_timing 8_route_before
 if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
   repair_routed_timing -setup_margin 0 -hold_margin 0 -rounds $::env(ROUTED_REPAIR_ROUNDS)
@@ -45,6 +51,8 @@ set drc_report $::env(RESULTS_DIR)/reports/8_route.final_drc.rpt
 detailed_route -check_only -output_drc $drc_report
 puts "8_route: [count_markers $drc_report] routing markers after fill"
 
+extract_parasitics -for_timing
+constrain_built_tree
 extract_parasitics -for_timing
 report_clock_tree 8_route
 report_corner_timing 8_route

@@ -1,6 +1,11 @@
 # Top sign-off configuration
 include = ["signoff/hdu_top.limits.toml", "signoff/hdu_top_bumps.toml"]
 design = "design.json"
+# The constraint audit searches from each of the 7,985 ports twice, one search at a time. Each search
+# from an input took about 330 ms in the timer on this top, with the input delays set from the
+# mean-arrival helper or from a plain clock alike, so the audit needs about 65 minutes a mode
+# against the default time-out of 60.
+patience = 2
 
 [files]
 synth = "build/hdu_top/synth.v"
