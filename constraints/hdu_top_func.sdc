@@ -78,3 +78,9 @@ set_multicycle_path 1 -hold -start -from $phase_register -to [get_clocks clk_axi
 # one clk_axi period. The path keeps its hold check.
 set_max_delay -ignore_clock_latency 2239.6 -from [get_ports axil_aresetn] \
   -to [get_cells u_reset_control.u_axil_reset_synchronizer.first_stage*]
+
+# Scan chain ports
+set_input_delay {*}$core_outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
