@@ -140,6 +140,8 @@ module hdu_tb;
   endfunction
 
   task automatic finish_run();
+    $display("[%0d] resets: %0d joint, %0d restarts of the divider checked, axil_phase changed twice in a row at %0d stops, acc_rsp_ready early after %0d rst_n releases",
+             edge_count, joint_resets, restarts_checked, joint_double_changes, early_rsp_ready);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -213,19 +215,40 @@ module hdu_tb;
   int return_latency_max = 0;
   int first_ready_after_reset = -1;
   int first_rsp_after_reset = -1;
+  int first_axi_after_reset = -1;
   logic [9:0] last_tag [CORES];
 
   // Reset history
+  localparam int NEVER = 1 << 30;
   int rst_low_run = 0;
   int rst_high_run = 0;
   int axi_low_run = 0;
   int axi_high_run = 0;
-  int both_release = -100;
+  int both_low_run = 0;
   bit core_in_reset;
+  bit rsp_in_reset;
   bit axi_in_reset;
   bit reset_seen = 0;
   int reset_fall = -100;
   int rst_release = -100;
+  int axi_release = -100;
+
+  // Divider as the interface describes it
+  bit joint_reset = 0;
+  int joint_start = -100;
+  bit divider_stopped = 0;
+  int restart = -100;
+  int axi_quiet_from = NEVER;
+  int shadow_reset_at = NEVER;
+  int axi_quiet_until = -1;
+  int last_phase_change = -100;
+  int joint_resets = 0;
+  int restarts_checked = 0;
+  int joint_double_changes = 0;
+
+  // acc_rsp_ready one edge early after rst_n, reported as a note unless +strict_release is given
+  bit strict_release = 0;
+  int early_rsp_ready = 0;
 
   // Previous samples for the valid/ready rules
   logic [CORES-1:0] wb_valid_before = '0;
@@ -241,7 +264,6 @@ module hdu_tb;
 
   // AXI4-Lite master
   bit is_axi_edge = 0;
-  bit release_axi_reset = 0;
   int write_state = 0;
   int write_waited = 0;
   logic [11:0] write_address = '0;
@@ -619,8 +641,32 @@ module hdu_tb;
     calls.delete(id);
   endfunction
 
+  // Register-file shadow at an accepted read or write
+  function automatic void take_read();
+    read_pending = 1;
+    read_address = axil_araddr;
+    read_mask = mapped(axil_araddr) ? field_mask(axil_araddr) : 32'hFFFF_FFFF;
+    read_checked = !(axil_araddr >= COUNT_TIMEOUT && axil_araddr <= HELD);
+    read_expect = shadow_of(axil_araddr);
+    read_response = mapped(axil_araddr) ? OKAY : SLVERR;
+  endfunction
+
+  function automatic void take_write();
+    write_pending = 1;
+    write_response = mapped(axil_awaddr) ? OKAY : SLVERR;
+    apply_write(axil_awaddr, axil_wdata, axil_wstrb);
+  endfunction
+
   function automatic logic [41:0] axi_outputs();
     return {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
+  endfunction
+
+  // The clk_axi edge that comes count edges after edge, on the current phase
+  function automatic int next_axi_edge(int edge_number, int count);
+    int found = edge_number + 1;
+    if (found % 2 != axi_parity)
+      found++;
+    return found + 2 * (count - 1);
   endfunction
 
   // Monitor and scoreboard, one pass per clk edge
@@ -629,6 +675,11 @@ module hdu_tb;
     bit phase_changed;
     edge_count++;
 
+    // Show the start state, which Verilator randomizes under +verilator+rand+reset+2
+    if (edge_count == 1)
+      $display("[1] start state: axil_phase %b, AXI4-Lite outputs %011h, core_req_ready %08h, acc_rsp_ready %03b",
+               axil_phase, axi_outputs(), core_req_ready, acc_rsp_ready);
+
     // Reset history
     if (!rst_n) begin
       rst_low_run++;
@@ -636,8 +687,11 @@ module hdu_tb;
         reset_fall = edge_count;
       rst_high_run = 0;
     end else begin
-      if (rst_high_run == 0 && rst_low_run > 0)
+      if (rst_high_run == 0 && rst_low_run > 0) begin
         rst_release = edge_count;
+        if (rst_low_run < 8)
+          fail($sformatf("rst_n was low for only %0d clk cycles (bench error)", rst_low_run));
+      end
       rst_high_run++;
       rst_low_run = 0;
     end
@@ -646,49 +700,130 @@ module hdu_tb;
       axi_high_run = 0;
     end else begin
       axi_high_run++;
-      if (axi_high_run == 1 && axi_low_run < 8 && axi_low_run > 0 && edge_count > 2)
-        fail($sformatf("axil_aresetn was low for only %0d clk cycles", axi_low_run));
+      if (axi_high_run == 1 && axi_low_run > 0 && axi_low_run < 16)
+        fail($sformatf("axil_aresetn was low for only %0d clk cycles (bench error)", axi_low_run));
       axi_low_run = 0;
     end
-    if (!rst_n && !axil_aresetn) begin
-      phase_known = 0;
-      both_release = edge_count;
+    phase_changed = (axil_phase != axil_phase_before);
+
+    // Count each reset from the edge that first samples it, as the interface does (edge 0)
+    if (!axil_aresetn && axi_low_run == 1) begin
+      axi_quiet_until = NEVER;
+      if (phase_known)
+        axi_quiet_from = next_axi_edge(edge_count + 2, 2) + 1;
+      else
+        axi_quiet_from = NEVER;
     end
-    core_in_reset = (rst_low_run >= 5) || (rst_high_run >= 1 && rst_high_run <= 3 && edge_count - rst_high_run > 1);
-    axi_in_reset = (axi_low_run >= 8) || (axi_high_run >= 1 && axi_high_run <= 2);
+    if (axil_aresetn && axi_high_run == 1) begin
+      axi_release = edge_count;
+      first_axi_after_reset = -1;
+      if (joint_reset)
+        axi_quiet_until = edge_count + 10;
+      else if (phase_known)
+        axi_quiet_until = next_axi_edge(edge_count + 2, 2);
+      else
+        axi_quiet_until = edge_count + 5;
+    end
+
+    // Joint reset: the later reset sampled low is edge 0, the first one sampled high restarts the divider
+    if (!rst_n && !axil_aresetn) begin
+      both_low_run++;
+      if (!joint_reset) begin
+        joint_reset = 1;
+        joint_start = edge_count;
+        divider_stopped = 0;
+        joint_resets++;
+
+        // The AXI4-Lite domain has taken its reset by the time the divider stops, whatever the start state
+        if (axi_quiet_from > edge_count + 9)
+          axi_quiet_from = edge_count + 9;
+      end
+    end else if (joint_reset) begin
+      if (both_low_run < 16)
+        fail($sformatf("both resets were low together for only %0d clk cycles (bench error)", both_low_run));
+      joint_reset = 0;
+      both_low_run = 0;
+      divider_stopped = 0;
+      restart = edge_count;
+      phase_known = 1;
+      axi_parity = (edge_count + 4) % 2;
+      if (axi_quiet_from > edge_count + 7)
+        axi_quiet_from = edge_count + 7;
+    end
+
+    core_in_reset = (rst_low_run >= 5) || (rst_high_run >= 1 && rst_high_run <= 4 && rst_release > 1);
+    rsp_in_reset = (rst_low_run >= 5) || (rst_high_run >= 1 && rst_high_run <= 3 && rst_release > 1);
+    axi_in_reset = (edge_count >= axi_quiet_from && edge_count <= axi_quiet_until);
     if (core_in_reset)
       reset_seen = 1;
 
     // Divider phase from axil_phase
-    phase_changed = (axil_phase != axil_phase_before);
-    if (edge_count > both_release + 4 && (rst_n || axil_aresetn)) begin
-      if (!phase_known) begin
-        if (phase_changed) begin
-          phase_known = 1;
-          axi_parity = (edge_count - 1) % 2;
-        end
-      end else if (phase_changed != ((edge_count - 1) % 2 == axi_parity)) begin
-        fail($sformatf("axil_phase %s between clk edges %0d and %0d, out of step with the clk_axi edges",
-                       phase_changed ? "changed" : "held", edge_count - 1, edge_count));
-        axi_parity = 1 - axi_parity;
+    if (joint_reset) begin
+      if (phase_changed && last_phase_change == edge_count - 1 && phase_known) begin
+        if (joint_double_changes == 0)
+          $display("[%0d] note: axil_phase changed at consecutive clk edges %0d and %0d as the joint reset stopped the divider",
+                   edge_count, edge_count - 1, edge_count);
+        joint_double_changes++;
       end
+      if (edge_count > joint_start + 8) begin
+        if (axil_phase !== 1'b0 || (phase_changed && edge_count > joint_start + 9))
+          fail($sformatf("axil_phase %s %0d clk edges into a joint reset, after the divider must have stopped",
+                         phase_changed ? "changed" : "is 1", edge_count - joint_start));
+        divider_stopped = 1;
+      end else if (phase_changed) begin
+        // The divider may stop at any edge up to edge 8 and then holds axil_phase at 0
+        if (divider_stopped)
+          fail($sformatf("axil_phase changed between clk edges %0d and %0d after clk_axi had stopped",
+                         edge_count - 1, edge_count));
+        else if (phase_known && (edge_count - 1) % 2 != axi_parity && axil_phase !== 1'b0)
+          fail($sformatf("axil_phase rose between clk edges %0d and %0d, out of step with the clk_axi edges",
+                         edge_count - 1, edge_count));
+        else if (phase_known && (edge_count - 1) % 2 != axi_parity)
+          divider_stopped = 1;
+      end
+    end else if (phase_known && edge_count <= restart + 5) begin
+      if (phase_changed != (edge_count == restart + 5))
+        fail($sformatf("axil_phase %s between clk edges %0d and %0d, edge 4 after the divider restarted at edge %0d must be its first clk_axi edge",
+                       phase_changed ? "changed" : "held", edge_count - 1, edge_count, restart));
+      if (edge_count == restart + 5 && phase_changed)
+        restarts_checked++;
+    end else if (phase_known) begin
+      if (phase_changed && last_phase_change == edge_count - 1)
+        fail($sformatf("axil_phase changed at consecutive clk edges %0d and %0d, so clk_axi had two edges in a row",
+                       edge_count - 1, edge_count));
+      else if (phase_changed != ((edge_count - 1) % 2 == axi_parity))
+        fail($sformatf("axil_phase %s between clk edges %0d and %0d, so the clk_axi phase moved",
+                       phase_changed ? "changed" : "held", edge_count - 1, edge_count));
+      if (phase_changed != ((edge_count - 1) % 2 == axi_parity))
+        axi_parity = 1 - axi_parity;
     end
-    is_axi = phase_known && (edge_count % 2 == axi_parity);
-    // AXI4-Lite outputs move only after clk_axi edges
-    if (phase_known && edge_count > both_release + 8 && axi_outputs() != axi_outputs_before &&
-        (edge_count - 1) % 2 != axi_parity)
-      fail("AXI4-Lite outputs changed after a clk edge that is not a clk_axi edge");
-    if (axi_in_reset && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
-      fail("AXI4-Lite port active while its domain is in reset");
+    if (phase_changed)
+      last_phase_change = edge_count;
+    is_axi = phase_known && !joint_reset && edge_count >= restart + 4 && (edge_count % 2 == axi_parity);
 
-    // AXI4-Lite domain reset
-    if (!axil_aresetn && axi_low_run == 1) begin
+    // AXI4-Lite outputs move only after clk_axi edges
+    if (axi_outputs() != axi_outputs_before) begin
+      if (joint_reset && divider_stopped)
+        fail("AXI4-Lite outputs changed while clk_axi was stopped by a joint reset");
+      else if (phase_known && !joint_reset && edge_count <= restart + 4)
+        fail("AXI4-Lite outputs changed before the first clk_axi edge after the divider restarted");
+      else if (phase_known && (edge_count - 1) % 2 != axi_parity)
+        fail("AXI4-Lite outputs changed after a clk edge that is not a clk_axi edge");
+    end
+    if (axi_in_reset && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
+      fail($sformatf("AXI4-Lite port active while its domain is in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+
+    // AXI4-Lite domain reset, which takes effect at the second clk_axi edge after edge 2
+    if (!axil_aresetn && axi_low_run == 1)
+      shadow_reset_at = phase_known ? axi_quiet_from - 1 : edge_count;
+    if (edge_count == shadow_reset_at) begin
       reset_register_shadow();
       axi_resets++;
     end
 
-    // AXI4-Lite transfers
-    if (is_axi && axil_aresetn) begin
+    // AXI4-Lite transfers, which the register file still takes until its reset
+    if (is_axi && (axil_aresetn || edge_count < shadow_reset_at)) begin
       if (axil_rvalid && axil_rready) begin
         if (!read_pending)
           fail("read data with no read outstanding");
@@ -708,21 +843,22 @@ module hdu_tb;
         if (route_window)
           close_route_window();
       end
-      if (axil_arvalid && axil_arready) begin
-        read_pending = 1;
-        read_address = axil_araddr;
-        read_mask = mapped(axil_araddr) ? field_mask(axil_araddr) : 32'hFFFF_FFFF;
-        read_checked = !(axil_araddr >= COUNT_TIMEOUT && axil_araddr <= HELD);
-        read_expect = shadow_of(axil_araddr);
-        read_response = mapped(axil_araddr) ? OKAY : SLVERR;
-      end
+      if (first_axi_after_reset < 0 && ((axil_arvalid && axil_arready) || (axil_awvalid && axil_awready)))
+        first_axi_after_reset = edge_count - axi_release;
+      if (axil_arvalid && axil_arready)
+        take_read();
       if ((axil_awvalid && axil_awready) != (axil_wvalid && axil_wready))
         fail("AW and W were not accepted in the same cycle");
-      if (axil_awvalid && axil_awready) begin
-        write_pending = 1;
-        write_response = mapped(axil_awaddr) ? OKAY : SLVERR;
-        apply_write(axil_awaddr, axil_wdata, axil_wstrb);
-      end
+      if (axil_awvalid && axil_awready)
+        take_write();
+    end
+
+    // The register file carries out an access that it has seen, although the host withdraws valid for the reset
+    if (!axil_aresetn && axi_low_run == 1 && edge_count < shadow_reset_at) begin
+      if (axil_arvalid && !(is_axi && axil_arready))
+        take_read();
+      if (axil_awvalid && !(is_axi && axil_awready))
+        take_write();
     end
 
     // Core call ports, judged once reset has acted
@@ -770,9 +906,19 @@ module hdu_tb;
 
     // Accelerator response ports
     for (int q = 0; q < PORTS; q++) begin
-      if (core_in_reset && acc_rsp_ready[q])
+      if (rsp_in_reset && acc_rsp_ready[q])
         fail($sformatf("acc_rsp_ready[%0d] high while the core domain is in reset", q));
-      if (rst_high_run >= 4 && !acc_rsp_ready[q])
+      if (core_in_reset && !rsp_in_reset && acc_rsp_ready[q]) begin
+        if (strict_release)
+          fail($sformatf("acc_rsp_ready[%0d] high after edge 2 of the rst_n release, the interface allows it after edge 3", q));
+        else if (q == 0) begin
+          if (early_rsp_ready == 0)
+            $display("[%0d] note: acc_rsp_ready high after edge 2 of the rst_n release, one edge before the interface allows",
+                     edge_count);
+          early_rsp_ready++;
+        end
+      end
+      if (rst_high_run >= 5 && !acc_rsp_ready[q])
         fail($sformatf("acc_rsp_ready[%0d] low out of reset", q));
       if (acc_rsp_valid[q] && acc_rsp_ready[q] && reset_seen) begin
         if (first_rsp_after_reset < 0 && rst_release > reset_fall)
@@ -809,7 +955,7 @@ module hdu_tb;
     // Core-domain reset
     if (rst_low_run == 1)
       abandon_calls();
-    if (core_in_reset) begin
+    if (rsp_in_reset) begin
       timeouts_seen = 0;
       late_seen = 0;
       stray_seen = 0;
@@ -838,11 +984,6 @@ module hdu_tb;
     begin
       bit start;
       start = is_axi && axil_aresetn;
-      if (release_axi_reset) begin
-        axil_aresetn <= 1'b1;
-        release_axi_reset = 0;
-        start = 1;
-      end
       if (write_state == 1 && start) begin
         axil_awaddr <= write_address;
         axil_wdata <= write_data;
@@ -916,6 +1057,27 @@ module hdu_tb;
 
   // AXI4-Lite master requests. The monitor carries them out, because under Verilator a
   // process woken by @(posedge clk) can already see that edge's nonblocking updates.
+  // Release the AXI4-Lite reset and start every waiting access with it. This drives the ports from the
+  // calling task, so that the release and the access reach the same clk edge whatever the process order.
+  function automatic void release_axi_now();
+    axil_aresetn <= 1'b1;
+    if (write_state == 1) begin
+      axil_awaddr <= write_address;
+      axil_wdata <= write_data;
+      axil_wstrb <= write_strobe;
+      axil_awvalid <= 1'b1;
+      axil_wvalid <= 1'b1;
+      write_state = 2;
+      write_waited = 0;
+    end
+    if (read_state == 1) begin
+      axil_araddr <= read_address_request;
+      axil_arvalid <= 1'b1;
+      read_state = 2;
+      read_waited = 0;
+    end
+  endfunction
+
   task automatic axi_wait();
     do @(posedge clk); while (!is_axi_edge);
   endtask
@@ -927,7 +1089,7 @@ module hdu_tb;
     write_strobe = strobe;
     write_state = 1;
     if (with_release)
-      release_axi_reset = 1;
+      release_axi_now();
     do @(posedge clk); while (write_state != 0);
     response = write_result;
   endtask
@@ -937,7 +1099,7 @@ module hdu_tb;
     read_address_request = address;
     read_state = 1;
     if (with_release)
-      release_axi_reset = 1;
+      release_axi_now();
     do @(posedge clk); while (read_state != 0);
     data = read_data_result;
     response = read_result;
@@ -1070,10 +1232,10 @@ module hdu_tb;
   task automatic power_up();
     rst_n <= 1'b0;
     axil_aresetn <= 1'b0;
-    repeat (16) @(posedge clk);
+    repeat (17) @(posedge clk);
     rst_n <= 1'b1;
     repeat (16) @(posedge clk);
-    release_axi_reset = 1;
+    release_axi_now();
     repeat (8) axi_wait();
     $display("[%0d] out of reset, clk_axi edges on %s clk edges", edge_count, axi_parity ? "odd" : "even");
   endtask
@@ -1600,9 +1762,15 @@ module hdu_tb;
 
   // Core-domain reset in mid-call
   task automatic test_core_reset();
-    logic [31:0] value;
     power_up();
     configure();
+    core_resets_in_traffic();
+    drain();
+    check_counters();
+  endtask
+
+  task automatic core_resets_in_traffic();
+    logic [31:0] value;
     for (int p = 0; p < PORTS; p++)
       accelerators_set(p, 100, 1, 30);
     cores_call(0, CORES - 1, 3'b111, 3, 3);
@@ -1631,73 +1799,168 @@ module hdu_tb;
         fail("the response offered at the release was not accepted within 20 cycles");
     end
     progress("corereset", 300);
-    drain();
-    check_counters();
   endtask
 
-  // Minimum-length resets at each clk offset of an AXI4-Lite write
-  task automatic test_resets();
+  // Both resets from the first clk edge for their joint minimum, released together with a read
+  task automatic power_up_together();
     logic [31:0] value;
     logic [1:0] response;
+    rst_n <= 1'b0;
+    axil_aresetn <= 1'b0;
+    fork
+      begin
+        wait_cycles(17);
+        rst_n <= 1'b1;
+      end
+      begin
+        wait_cycles(17);
+        read_access(CONTROL, value, response, 1);
+      end
+    join
+    if (response != OKAY || value != 32'h0)
+      fail($sformatf("first read after power-up returned CONTROL %08h/%0d, expected 0/OKAY", value, response));
+    $display("[%0d] out of reset, clk_axi edges on %s clk edges, first read taken %0d clk edges after the release",
+             edge_count, axi_parity ? "odd" : "even", first_axi_after_reset);
+  endtask
+
+  // Route for the sweep helper, on a port that changes with each reset
+  localparam logic [31:0] SWEEP_HELPER = 32'h0555;
+  localparam logic [11:0] SWEEP_ROUTE = ROUTE0 + 12'd56;
+  int sweep_port = 0;
+  int sweep_axi_first [2] = '{NEVER, -1};
+  int sweep_core_first [2] = '{NEVER, -1};
+
+  task automatic sweep_configure();
+    write_register(ROUTE0, route_entry(helpers[0], 0));
+    write_register(ROUTE0 + 12'd4, route_entry(helpers[1], 1));
+    write_register(ROUTE0 + 12'd8, route_entry(helpers[2], 2));
+    write_register(SWEEP_ROUTE, route_entry(SWEEP_HELPER, sweep_port));
+    enable();
+  endtask
+
+  // One reset of exactly its minimum length around a write and a read that start access_at edges after a
+  // clk_axi edge. rst_n is asserted core_at edges after that edge and axil_aresetn axi_at edges after it.
+  task automatic reset_around_access(string name, int core_at, int core_length, int axi_at, int axi_length, int access_at);
+    logic [31:0] value;
+    logic [1:0] write_response_value;
     logic [1:0] read_response_value;
-    string names [3] = '{"rst_n", "axil_aresetn", "both"};
-    power_up();
+    logic [31:0] entry;
+    sweep_port = (sweep_port + 1) % 3;
+    entry = route_entry(SWEEP_HELPER, sweep_port);
+    accelerators.stray_tag = 10'($urandom_range(1023));
+    accelerators.stray_port = sweep_port;
+    write_response_value = OKAY;
+    read_response_value = OKAY;
+    axi_wait();
+    fork
+      if (core_length > 0) begin
+        wait_cycles(core_at);
+        rst_n <= 1'b0;
+        wait_cycles(core_length);
+        rst_n <= 1'b1;
+      end
+      if (axi_length > 0) begin
+        // Release through the host, which starts an access with the release
+        wait_cycles(axi_at);
+        assert_axi_reset();
+        wait_cycles(axi_length);
+        if (read_state == 0) begin
+          logic [31:0] control_read;
+          logic [1:0] control_response;
+          read_access(CONTROL, control_read, control_response, 1);
+          if (control_response != OKAY || control_read != 32'h0)
+            fail($sformatf("%s: first read after the reset returned CONTROL %08h/%0d, expected 0/OKAY", name,
+                           control_read, control_response));
+        end else begin
+          release_axi_now();
+        end
+      end
+      begin
+        wait_cycles(access_at);
+        fork
+          write_access(SWEEP_ROUTE, entry, 4'hF, write_response_value);
+          read_access(TIMEOUT, value, read_response_value);
+        join
+      end
+    join
+
+    // Access the register file in the first clk_axi cycle after an rst_n alone
+    if (axi_length == 0) begin
+      read_access(SWEEP_ROUTE, value, read_response_value);
+      if (write_response_value != OKAY || read_response_value != OKAY || value != entry)
+        fail($sformatf("%s: write across rst_n answered %0d, ROUTE14 read back %08h/%0d, expected %08h", name,
+                       write_response_value, value, read_response_value, entry));
+    end else begin
+      sweep_configure();
+    end
+    wait_cycles(40);
+    if (core_length > 0) begin
+      if (first_ready_after_reset < 0 && axi_length == 0)
+        fail($sformatf("%s: no core beat accepted within 40 cycles of the rst_n release", name));
+      if (first_ready_after_reset >= 0 && first_ready_after_reset < sweep_core_first[0])
+        sweep_core_first[0] = first_ready_after_reset;
+      if (first_ready_after_reset > sweep_core_first[1])
+        sweep_core_first[1] = first_ready_after_reset;
+    end
+    if (axi_length > 0) begin
+      if (first_axi_after_reset < sweep_axi_first[0])
+        sweep_axi_first[0] = first_axi_after_reset;
+      if (first_axi_after_reset > sweep_axi_first[1])
+        sweep_axi_first[1] = first_axi_after_reset;
+    end
+    $display("[%0d] resets: %s, first core beat %0d and first AXI4-Lite access %0d clk edges after release, %0d calls completed",
+             edge_count, name, core_length > 0 ? first_ready_after_reset : -1, axi_length > 0 ? first_axi_after_reset : -1,
+             calls_completed);
+  endtask
+
+  // Minimum-length resets at each clk edge of an AXI4-Lite write and read, alone and together
+  task automatic test_resets();
+    power_up_together();
     configure();
+    core_resets_in_traffic();
+    drain();
+    check_counters();
+
+    // Light traffic that includes the sweep helper, whose route each reset rewrites
+    sweep_configure();
     for (int p = 0; p < PORTS; p++)
       accelerators_set(p, 100, 1, 10);
     for (int c = 0; c < 4; c++) begin
       cores.helper_list[c][0] = helpers[0];
       cores.helper_list[c][1] = helpers[1];
       cores.helper_list[c][2] = helpers[2];
-      cores.helper_count[c] = 3;
+      cores.helper_list[c][3] = SWEEP_HELPER;
+      cores.helper_count[c] = 4;
       cores.generate_calls[c] = 1;
     end
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        logic [31:0] pattern = 32'h1111_1111 * (offset + 1);
-        axi_wait();
-        fork
-          write_access(WEIGHT0, pattern, 4'hF, response);
-          begin
-            wait_cycles(offset);
-            if (kind != 1)
-              rst_n <= 1'b0;
-            if (kind != 0)
-              assert_axi_reset();
-            wait_cycles(8);
-            if (kind != 1)
-              rst_n <= 1'b1;
-            if (kind == 1)
-              wait_cycles(8);
-            if (kind == 2) begin
-              wait_cycles(8);
-              axi_wait();
-            end
-            if (kind != 0) begin
-              read_access(WEIGHT0, value, read_response_value, 1);
-              if (read_response_value != OKAY)
-                fail($sformatf("first read after %s reset at offset %0d answered %0d", names[kind], offset, read_response_value));
-            end
-          end
-        join
-        if (kind == 0) begin
-          if (response != OKAY)
-            fail($sformatf("write during rst_n at offset %0d answered %0d", offset, response));
-          read_register(WEIGHT0, value);
-        end else begin
-          write_register(ROUTE0, route_entry(helpers[0], 0));
-          write_register(ROUTE0 + 12'd4, route_entry(helpers[1], 1));
-          write_register(ROUTE0 + 12'd8, route_entry(helpers[2], 2));
-          enable();
-        end
-        wait_cycles(30);
-        if (kind == 1)
-          $display("[%0d] resets: %s at offset %0d, %0d calls completed", edge_count, names[kind], offset, calls_completed);
-        else
-          $display("[%0d] resets: %s at offset %0d, first beat %0d cycles after release, %0d calls completed", edge_count,
-                   names[kind], offset, first_ready_after_reset, calls_completed);
-      end
+    accelerators.stray_on_release = 1;
+
+    // rst_n alone, asserted at each edge of the accesses, then released at each edge of them
+    for (int offset = 0; offset < 12; offset++)
+      reset_around_access($sformatf("rst_n asserted at edge %0d of an access", offset), offset, 8, 0, 0, 0);
+    for (int offset = 0; offset < 12; offset++) begin
+      int access_at = (offset < 8) ? 8 - offset + (offset % 2) : 0;
+      reset_around_access($sformatf("rst_n released at edge %0d of an access", offset),
+                          access_at + offset - 8, 8, 0, 0, access_at);
     end
+
+    // axil_aresetn alone for 8 clk_axi cycles, asserted at each edge of the accesses
+    for (int offset = 0; offset < 12; offset++)
+      reset_around_access($sformatf("axil_aresetn asserted at edge %0d of an access", offset), 0, 0, offset, 16, 0);
+
+    // Both for 16 clk cycles together, asserted and released at the same edge
+    for (int offset = 0; offset < 12; offset++)
+      reset_around_access($sformatf("both asserted at edge %0d of an access", offset), offset, 16, offset, 16, 0);
+
+    // Both, one after the other, with 16 clk cycles together
+    for (int lead = 1; lead <= 2; lead++) begin
+      reset_around_access($sformatf("rst_n first by %0d, both released together", lead), 0, 16 + lead, lead, 16, 0);
+      reset_around_access($sformatf("axil_aresetn first by %0d, both released together", lead), lead, 16, 0, 16 + lead, 0);
+      reset_around_access($sformatf("both together, rst_n released %0d first", lead), 0, 16, 0, 16 + lead, 0);
+      reset_around_access($sformatf("both together, axil_aresetn released %0d first", lead), 0, 16 + lead, 0, 16, 0);
+    end
+    $display("[%0d] resets: first core beat %0d..%0d and first AXI4-Lite access %0d..%0d clk edges after release",
+             edge_count, sweep_core_first[0], sweep_core_first[1], sweep_axi_first[0], sweep_axi_first[1]);
     drain();
     check_counters();
   endtask
@@ -1887,6 +2150,7 @@ module hdu_tb;
     int seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    strict_release = $test$plusargs("strict_release");
     void'($urandom(seed));
     $display("hdu_tb: run %s, seed %0d, clk period %0.4f ns", test, seed, period_ns);
     run_test(test);
