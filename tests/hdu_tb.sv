@@ -661,6 +661,13 @@ module hdu_tb;
     return {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
   endfunction
 
+  function automatic string phase_word(bit changed, string otherwise);
+    string word = otherwise;
+    if (changed)
+      word = "changed";
+    return word;
+  endfunction
+
   // The clk_axi edge that comes count edges after edge, on the current phase
   function automatic int next_axi_edge(int edge_number, int count);
     int found = edge_number + 1;
@@ -768,7 +775,7 @@ module hdu_tb;
       if (edge_count > joint_start + 8) begin
         if (axil_phase !== 1'b0 || (phase_changed && edge_count > joint_start + 9))
           fail($sformatf("axil_phase %s %0d clk edges into a joint reset, after the divider must have stopped",
-                         phase_changed ? "changed" : "is 1", edge_count - joint_start));
+                         phase_word(phase_changed, "is 1"), edge_count - joint_start));
         divider_stopped = 1;
       end else if (phase_changed) begin
         // The divider may stop at any edge up to edge 8 and then holds axil_phase at 0
@@ -784,7 +791,7 @@ module hdu_tb;
     end else if (phase_known && edge_count <= restart + 5) begin
       if (phase_changed != (edge_count == restart + 5))
         fail($sformatf("axil_phase %s between clk edges %0d and %0d, edge 4 after the divider restarted at edge %0d must be its first clk_axi edge",
-                       phase_changed ? "changed" : "held", edge_count - 1, edge_count, restart));
+                       phase_word(phase_changed, "held"), edge_count - 1, edge_count, restart));
       if (edge_count == restart + 5 && phase_changed)
         restarts_checked++;
     end else if (phase_known) begin
@@ -793,7 +800,7 @@ module hdu_tb;
                        edge_count - 1, edge_count));
       else if (phase_changed != ((edge_count - 1) % 2 == axi_parity))
         fail($sformatf("axil_phase %s between clk edges %0d and %0d, so the clk_axi phase moved",
-                       phase_changed ? "changed" : "held", edge_count - 1, edge_count));
+                       phase_word(phase_changed, "held"), edge_count - 1, edge_count));
       if (phase_changed != ((edge_count - 1) % 2 == axi_parity))
         axi_parity = 1 - axi_parity;
     end
