@@ -86,19 +86,16 @@ module netlist_tb;
   // Clock divider and reset registers, by their names in the netlist
   `include "reset_probes.svh"
 
-  // Reset check: both resets held for their minimum lengths, then released
-  task automatic run_reset(int joint_cycles, int core_cycles, int axil_cycles, int after_cycles);
+  // Reset check: both resets low together from unknown values, then released together
+  task automatic run_reset(int joint_cycles, int after_cycles);
     string unknown;
     int failures = 0;
+    int known_from = 1;
     scan_en = 1'b0;
     rst_n = 1'b0;
     axil_aresetn = 1'b0;
-    $display("reset: both low for %0d clk cycles, rst_n %0d more, axil_aresetn %0d more",
-      joint_cycles, core_cycles, axil_cycles);
+    $display("reset: both low together for %0d clk cycles from unknown values, then released together", joint_cycles);
     repeat (joint_cycles) @(posedge clk);
-    for (int cycle = 0; cycle < (core_cycles > axil_cycles ? core_cycles : axil_cycles); cycle++) begin
-      @(posedge clk);
-    end
     #0.5;
     unknown = unknown_controls();
     if (unknown != "") begin
@@ -108,6 +105,8 @@ module netlist_tb;
     end else begin
       $display("every control output known at the end of reset");
     end
+
+    // Release both at a falling edge, so that the next rising edge is edge 0 of the restart
     @(negedge clk);
     rst_n = 1'b1;
     axil_aresetn = 1'b1;
@@ -117,12 +116,15 @@ module netlist_tb;
       unknown = unknown_controls();
       if (unknown != "") begin
         failures++;
+        known_from = cycle + 1;
         if (cycle == 1 || cycle == after_cycles) begin
           $display("unknown %0d cycles after release:%s", cycle, unknown);
           show_probes();
         end
       end
     end
+    if (known_from <= after_cycles)
+      $display("every control output known from cycle %0d after release", known_from);
     if (failures == 0) begin
       $display("PASS reset: no control output unknown at the end of reset or in %0d cycles after it", after_cycles);
     end else begin
@@ -179,8 +181,6 @@ module netlist_tb;
     string test;
     string table_file;
     int joint_cycles;
-    int core_cycles;
-    int axil_cycles;
     core_req_valid = '0;
     core_req_data = '0;
     core_wb_ready = '0;
@@ -199,12 +199,10 @@ module netlist_tb;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test)) test = "";
 
-    // Take the minimum reset lengths unless a case shortens them
-    if (!$value$plusargs("joint_cycles=%d", joint_cycles)) joint_cycles = 8;
-    if (!$value$plusargs("core_cycles=%d", core_cycles)) core_cycles = 8;
-    if (!$value$plusargs("axil_cycles=%d", axil_cycles)) axil_cycles = 16;
+    // Take the joint minimum of 16 clk cycles unless a case shortens it
+    if (!$value$plusargs("joint_cycles=%d", joint_cycles)) joint_cycles = 16;
     if (test == "reset") begin
-      run_reset(joint_cycles, core_cycles, axil_cycles, 32);
+      run_reset(joint_cycles, 32);
     end else if (test == "scan" && $value$plusargs("table=%s", table_file)) begin
       run_scan(table_file);
     end else begin
