@@ -661,6 +661,13 @@ module hdu_tb;
     return {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
   endfunction
 
+  function automatic string parity_word();
+    string word = "even";
+    if (axi_parity == 1)
+      word = "odd";
+    return word;
+  endfunction
+
   function automatic string phase_word(bit changed, string otherwise);
     string word = otherwise;
     if (changed)
@@ -1244,7 +1251,7 @@ module hdu_tb;
     repeat (16) @(posedge clk);
     release_axi_now();
     repeat (8) axi_wait();
-    $display("[%0d] out of reset, clk_axi edges on %s clk edges", edge_count, axi_parity ? "odd" : "even");
+    $display("[%0d] out of reset, clk_axi edges on %s clk edges", edge_count, parity_word());
   endtask
 
   task automatic configure(int timeout = 32'h1000, bit gate_override = 0);
@@ -1827,7 +1834,7 @@ module hdu_tb;
     if (response != OKAY || value != 32'h0)
       fail($sformatf("first read after power-up returned CONTROL %08h/%0d, expected 0/OKAY", value, response));
     $display("[%0d] out of reset, clk_axi edges on %s clk edges, first read taken %0d clk edges after the release",
-             edge_count, axi_parity ? "odd" : "even", first_axi_after_reset);
+             edge_count, parity_word(), first_axi_after_reset);
   endtask
 
   // Route for the sweep helper, on a port that changes with each reset
@@ -1901,8 +1908,8 @@ module hdu_tb;
       sweep_configure();
     end
     wait_cycles(40);
-    if (core_length > 0) begin
-      if (first_ready_after_reset < 0 && axi_length == 0)
+    if (core_length > 0 && axi_length == 0) begin
+      if (first_ready_after_reset < 0)
         fail($sformatf("%s: no core beat accepted within 40 cycles of the rst_n release", name));
       if (first_ready_after_reset >= 0 && first_ready_after_reset < sweep_core_first[0])
         sweep_core_first[0] = first_ready_after_reset;
@@ -1966,7 +1973,7 @@ module hdu_tb;
       reset_around_access($sformatf("both together, rst_n released %0d first", lead), 0, 16, 0, 16 + lead, 0);
       reset_around_access($sformatf("both together, axil_aresetn released %0d first", lead), 0, 16 + lead, 0, 16, 0);
     end
-    $display("[%0d] resets: first core beat %0d..%0d and first AXI4-Lite access %0d..%0d clk edges after release",
+    $display("[%0d] resets: first core beat %0d..%0d clk edges after rst_n alone, first AXI4-Lite access %0d..%0d after axil_aresetn",
              edge_count, sweep_core_first[0], sweep_core_first[1], sweep_axi_first[0], sweep_axi_first[1]);
     drain();
     check_counters();
