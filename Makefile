@@ -67,7 +67,8 @@ formal: build-dir
 	@echo "formal: axil_phase proof PASS"
 
 # Show the proof failing on each bad divider
-FORMAL_CASES = tests/cases/axil_phase_every_edge.patch tests/cases/divider_gate_open_in_hold.patch
+FORMAL_CASES = tests/cases/axil_phase_every_edge.patch tests/cases/divider_gate_open_in_hold.patch \
+  tests/cases/divider_reset_every_edge.patch
 
 formal-cases: build-dir
 	@for case in $(FORMAL_CASES); do \

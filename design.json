@@ -66,7 +66,7 @@
       "+test=starvation",
       "+test=axireset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
       "+test=directed"
     ]
   },

@@ -63,13 +63,13 @@ set_output_delay {*}$axil_outside -min 0 $axil_outputs
 set_output_delay {*}$core_outside -max 450 -add_delay [get_ports axil_phase]
 set_output_delay {*}$core_outside -min 0 -add_delay [get_ports axil_phase]
 
-# Give axil_phase a full clk_axi period against its clk_axi budget. The divider changes it only at
-# a clk edge that is followed by a clk edge without a clk_axi pulse, so the next clk_axi edge is at
-# least two clk periods later. The formal proof in tests/formal (make formal) shows this for every
-# state and input sequence.
-set phase_register [get_cells u_clock_divider.axil_phase*]
-set_multicycle_path 2 -setup -start -from $phase_register -to [get_clocks clk_axi]
-set_multicycle_path 1 -hold -start -from $phase_register -to [get_clocks clk_axi]
+# Give axil_phase and the AXI4-Lite domain's reset a full clk_axi period against clk_axi. The divider
+# changes both only at a clk edge that is followed by a clk edge without a clk_axi pulse, so the next
+# clk_axi edge is at least two clk periods later. The formal proof in tests/formal (make formal)
+# shows this for every state and input sequence.
+set divider_registers [get_cells {u_clock_divider.axil_phase* u_clock_divider.axil_reset_n*}]
+set_multicycle_path 2 -setup -start -from $divider_registers -to [get_clocks clk_axi]
+set_multicycle_path 1 -hold -start -from $divider_registers -to [get_clocks clk_axi]
 
 # AXI4-Lite reset into the divider
 # The divider sees axil_aresetn through a synchronizer in clk, because clk_axi is stopped while

@@ -90,17 +90,18 @@ low as edge 0: the top's core-domain logic is in reset from edge 2 and the
 tiles from edge 3, and every core-domain port is quiet after edge 3. A
 transfer at edges 1 to 3 either completes normally or is lost with the reset,
 and which one is free. Release follows the same count: after ``rst_n`` is
-first sampled high at edge 0, ``core_req_ready`` and ``acc_rsp_ready`` can be
-high after edge 3 at the earliest (``core_req_ready`` only when
-``CONTROL.enable`` is set).
+first sampled high at edge 0, ``acc_rsp_ready`` can be high after edge 2 and
+``core_req_ready`` after edge 3 at the earliest (``core_req_ready`` only when
+``CONTROL.enable`` is set). A response taken at edge 3 cannot belong to a call
+from after the reset, so the block counts it as a stray.
 
 ``axil_aresetn`` is sampled by a two-register synchronizer in ``clk``, and
 the divider passes it on to the AXI4-Lite domain at a ``clk_axi`` edge. Count
 the ``clk`` edge at which the synchronizer first samples ``axil_aresetn``
-low as edge 0. The AXI4-Lite domain takes its reset at the second ``clk_axi``
-edge after edge 2 (edge 5 or 6), and every AXI4-Lite port is quiet after
-it. A transfer at an earlier ``clk_axi`` edge either completes normally or
-is lost with the reset, and which one is free. Release follows the same
+low as edge 0. Every AXI4-Lite port is quiet after the first ``clk_axi`` edge
+after edge 2 (edge 3 or 4), and the domain's registers take their reset at
+the next ``clk_axi`` edge. A transfer at an earlier ``clk_axi`` edge either
+completes normally or is lost with the reset, and which one is free. Release follows the same
 count from the edge at which the synchronizer first samples
 ``axil_aresetn`` high. The divider releases the domain after edge 2, or
 after edge 7 when it restarts at the same time after a joint reset, and the
@@ -110,9 +111,10 @@ next ``clk_axi`` edge at the earliest.
 
 During a joint reset, count the ``clk`` edge at which the later of the two
 resets is first sampled low (by the synchronizer for ``axil_aresetn``) as
-edge 0. The AXI4-Lite domain takes its reset as above, and the divider
-passes no ``clk_axi`` edge from edge 8 at the latest. ``axil_phase`` reads
-0 after that edge. When the first of the two resets is released, count the
+edge 0. The AXI4-Lite ports are quiet as above, and the divider passes no
+``clk_axi`` edge from edge 8 at the latest. ``axil_phase`` reads 0 after
+that edge, and the AXI4-Lite ports are quiet after it even from an unknown
+start state. When the first of the two resets is released, count the
 edge at which it is first sampled high as edge 0: the divider restarts, and
 edge 4 is the first ``clk_axi`` edge.
 

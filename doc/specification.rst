@@ -328,10 +328,15 @@ The divider runs freely. Neither reset alone stops it, and the phase that
 the NIC has aligned to stays the same across either reset. ``axil_aresetn``
 is brought into ``clk`` by a two-register synchronizer
 (``hdu_synchronizer``), and the divider alone decides when the AXI4-Lite
-domain is reset and released: its ``clk`` register ``axil_release`` feeds
-the domain's one reset register in ``clk_axi``. All of the divider's state
-is in ``clk`` and follows from the two resets, so a joint reset leaves it
-known whatever state it started from.
+domain is reset and released. The domain's reset is a ``clk`` register of
+the divider, ``axil_reset_n``, that takes the request ``axil_release`` only
+at ``clk_axi`` edges and is asserted at once when the gate stops. The
+register file holds its handshake outputs low while it is asserted, since
+its own registers see no edge while the gate is stopped. All of the
+divider's state is in ``clk`` and follows from the two resets, so a joint
+reset leaves the divider, the AXI4-Lite ports and, from the first
+``clk_axi`` edge of the restart, the whole domain known whatever state they
+started from.
 
 The divider is stopped only while both resets are asserted. It first holds
 ``axil_release`` low for four ``clk`` cycles, in which the AXI4-Lite domain
@@ -342,8 +347,9 @@ more ``clk`` cycles, so that the domain takes its reset again from the new
 phase before it is released. The gate never passes two consecutive ``clk``
 edges, so every path that starts at a ``clk_axi`` register has a full
 ``clk_axi`` period in every state. The formal proof in ``tests/formal``
-shows this, and that ``axil_phase`` never changes at a ``clk`` edge that is
-followed by a ``clk_axi`` edge.
+shows this, and that neither ``axil_phase`` nor ``axil_reset_n`` ever
+changes at a ``clk`` edge that is followed by a ``clk_axi`` edge, which the
+multicycle paths from both registers to ``clk_axi`` rely on.
 
 The path from ``axil_aresetn`` into the synchronizer is timed under a
 maximum delay of one ``clk_axi`` period (2,239.6 ps) from the clock's source
@@ -396,9 +402,8 @@ clear, counted in the following table.
      - 4 ``clk``
      - 8 ``clk``
    * - ``axil_aresetn`` alone
-     - Two synchronizer registers, ``axil_release``, the domain's reset
-       register at the next ``clk_axi`` edge, then one ``clk_axi`` edge in
-       the register file
+     - Two synchronizer registers, ``axil_release``, ``axil_reset_n`` at the
+       next ``clk_axi`` edge, then one ``clk_axi`` edge in the register file
      - 7 ``clk``
      - 8 ``clk_axi``
    * - Both

@@ -6,10 +6,11 @@ module hdu_clock_divider (
   input  logic axil_reset_seen_n,
   output logic clk_axi,
   output logic axil_phase,
-  output logic axil_release
+  output logic axil_reset_n
 );
 
   logic hold;
+  logic axil_release;
   logic [3:0] held_recently;
   logic [3:0] axil_quiet;
   logic toggle;
@@ -59,6 +60,15 @@ module hdu_clock_divider (
       axil_phase <= 1'b0;
     end else begin
       axil_phase <= axil_phase ^ gate_enable;
+    end
+  end
+
+  // Pass the AXI4-Lite domain's reset on at clk_axi edges, and assert it at once when the gate stops
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      axil_reset_n <= 1'b0;
+    end else if (gate_enable) begin
+      axil_reset_n <= axil_release;
     end
   end
 

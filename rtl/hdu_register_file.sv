@@ -43,6 +43,8 @@ module hdu_register_file
   logic [3:0] write_strobe;
   logic [11:0] read_address;
   logic write_ready;
+  logic write_response_valid;
+  logic read_response_valid;
   logic write_fire;
   logic write_done;
   logic [1:0] write_resp;
@@ -58,9 +60,12 @@ module hdu_register_file
   logic write_is_route;
   logic [ROUTE_ENTRY_BITS-1:0] route_merged;
 
-  assign axil_awready = write_ready;
-  assign axil_wready = write_ready;
-  assign axil_arready = read_ready;
+  // Hold the handshake outputs low in reset, since the domain's registers see no edge while the divider is stopped
+  assign axil_awready = write_ready && reset_n;
+  assign axil_wready = write_ready && reset_n;
+  assign axil_arready = read_ready && reset_n;
+  assign axil_bvalid = write_response_valid && reset_n;
+  assign axil_rvalid = read_response_valid && reset_n;
 
   // Ready rises only a cycle after valid, and valid is never withdrawn, so ready alone marks the transfer.
   // This keeps the AXI4-Lite inputs off the register enables.
@@ -119,19 +124,19 @@ module hdu_register_file
       write_ready <= 1'b0;
       write_done <= 1'b0;
       write_resp <= RESP_OKAY;
-      axil_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       axil_bresp <= RESP_OKAY;
     end else begin
-      write_ready <= axil_awvalid && axil_wvalid && !write_ready && !write_done && !axil_bvalid;
+      write_ready <= axil_awvalid && axil_wvalid && !write_ready && !write_done && !write_response_valid;
       write_done <= write_fire;
       if (write_fire) begin
         write_resp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
       if (write_done) begin
-        axil_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         axil_bresp <= write_resp;
       end else if (axil_bready) begin
-        axil_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
     end
   end
@@ -209,15 +214,15 @@ module hdu_register_file
   always_ff @(posedge clk_axi) begin
     if (!reset_n) begin
       read_ready <= 1'b0;
-      axil_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       axil_rresp <= RESP_OKAY;
     end else begin
-      read_ready <= axil_arvalid && !read_ready && !axil_rvalid;
+      read_ready <= axil_arvalid && !read_ready && !read_response_valid;
       if (read_fire) begin
-        axil_rvalid <= 1'b1;
+        read_response_valid <= 1'b1;
         axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end else if (axil_rready) begin
-        axil_rvalid <= 1'b0;
+        read_response_valid <= 1'b0;
       end
     end
   end

@@ -1,13 +1,10 @@
 // Reset registers
 module hdu_reset_control (
   input  logic clk,
-  input  logic clk_axi,
   input  logic rst_n,
   input  logic axil_aresetn,
-  input  logic axil_release,
   output logic core_reset_n,
-  output logic axil_reset_seen_n,
-  output logic axil_reset_n
+  output logic axil_reset_seen_n
 );
 
   logic core_reset_first_n;
@@ -24,10 +21,5 @@ module hdu_reset_control (
     .data_in(axil_aresetn),
     .data_out(axil_reset_seen_n)
   );
-
-  // Reset the AXI4-Lite domain when the divider allows it
-  always_ff @(posedge clk_axi) begin
-    axil_reset_n <= axil_release;
-  end
 
 endmodule

@@ -56,12 +56,12 @@ module hdu_top
   logic clk_axi;
   logic core_reset_n;
   logic axil_reset_seen_n;
-  logic axil_release;
   logic axil_reset_n;
   logic table_reset;
   logic gate_override;
 
   logic config_enable;
+  logic tile_enable;
   logic config_gate_override;
   logic [TIMEOUT_BITS-1:0] config_timeout;
   logic [CORES*WEIGHT_BITS-1:0] config_weights;
@@ -100,13 +100,10 @@ module hdu_top
   // Resets and divided clock
   hdu_reset_control u_reset_control (
     .clk(clk),
-    .clk_axi(clk_axi),
     .rst_n(rst_n),
     .axil_aresetn(axil_aresetn),
-    .axil_release(axil_release),
     .core_reset_n(core_reset_n),
-    .axil_reset_seen_n(axil_reset_seen_n),
-    .axil_reset_n(axil_reset_n)
+    .axil_reset_seen_n(axil_reset_seen_n)
   );
 
   hdu_clock_divider u_clock_divider (
@@ -116,10 +113,13 @@ module hdu_top
     .axil_reset_seen_n(axil_reset_seen_n),
     .clk_axi(clk_axi),
     .axil_phase(axil_phase),
-    .axil_release(axil_release)
+    .axil_reset_n(axil_reset_n)
   );
 
   assign table_reset = !axil_reset_n;
+
+  // Hold the tiles' enable low while the AXI4-Lite domain is in reset, whose registers see no edge while the divider is stopped
+  assign tile_enable = config_enable && axil_reset_n;
 
   // Bring the gate override into clk
   always_ff @(posedge clk) begin
@@ -194,7 +194,7 @@ module hdu_top
     .return_valid(return_valid[0]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[15:0]),
@@ -230,7 +230,7 @@ module hdu_top
     .return_valid(return_valid[1]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[31:16]),
@@ -266,7 +266,7 @@ module hdu_top
     .return_valid(return_valid[2]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[47:32]),
@@ -302,7 +302,7 @@ module hdu_top
     .return_valid(return_valid[3]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[63:48]),
@@ -338,7 +338,7 @@ module hdu_top
     .return_valid(return_valid[4]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[79:64]),
@@ -374,7 +374,7 @@ module hdu_top
     .return_valid(return_valid[5]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[95:80]),
@@ -410,7 +410,7 @@ module hdu_top
     .return_valid(return_valid[6]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[111:96]),
@@ -446,7 +446,7 @@ module hdu_top
     .return_valid(return_valid[7]),
     .return_tag(return_tag),
     .return_result(return_result),
-    .config_enable(config_enable),
+    .config_enable(tile_enable),
     .config_gate_override(config_gate_override),
     .config_timeout(config_timeout),
     .config_weights(config_weights[127:112]),

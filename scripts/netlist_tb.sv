@@ -117,10 +117,9 @@ module netlist_tb;
       if (unknown != "") begin
         failures++;
         known_from = cycle + 1;
-        if (cycle == 1 || cycle == after_cycles) begin
-          $display("unknown %0d cycles after release:%s", cycle, unknown);
+        $display("unknown %0d cycles after release:%s", cycle, unknown);
+        if (failures == 1 || cycle == after_cycles)
           show_probes();
-        end
       end
     end
     if (known_from <= after_cycles)

@@ -8,9 +8,10 @@ module hdu_axil_phase_proof (
 
   logic clk_axi;
   logic axil_phase;
-  logic axil_release;
+  logic axil_reset_n;
   logic past_valid = 1'b0;
   logic phase_before;
+  logic reset_before;
   logic enable_before;
 
   hdu_clock_divider u_divider (
@@ -20,7 +21,7 @@ module hdu_axil_phase_proof (
     .axil_reset_seen_n(axil_reset_seen_n),
     .clk_axi(clk_axi),
     .axil_phase(axil_phase),
-    .axil_release(axil_release)
+    .axil_reset_n(axil_reset_n)
   );
 
   // Judge the functional mode, in which scan_en is held low
@@ -32,12 +33,20 @@ module hdu_axil_phase_proof (
   always_ff @(posedge clk) begin
     past_valid <= 1'b1;
     phase_before <= axil_phase;
+    reset_before <= axil_reset_n;
     enable_before <= u_divider.gate_enable;
   end
 
   // A change of axil_phase is never followed by a clk_axi edge at the next clk edge
   always_comb begin
     if (past_valid && axil_phase != phase_before) begin
+      assert (!u_divider.gate_enable);
+    end
+  end
+
+  // The same holds for the AXI4-Lite domain's reset, which the divider keeps in clk
+  always_comb begin
+    if (past_valid && axil_reset_n != reset_before) begin
       assert (!u_divider.gate_enable);
     end
   end
