@@ -1,7 +1,7 @@
 # Clock tree
 
 source flow/load.tcl
-load_stage $::env(RESULTS_DIR)/5_scan_stitch.odb
+load_stage $::env(RESULTS_DIR)/$::env(PLACED_STAGE).odb
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -2,7 +2,7 @@
 
 FLOW_GOALS = floorplan pdn scan_swap scan_stitch place picture check check-cases cts global_route route final gds pictures
 FLOW_GOALS_hdu_tile = $(FLOW_GOALS) views
-FLOW_GOALS_hdu_top = $(FLOW_GOALS) bumps
+FLOW_GOALS_hdu_top = $(FLOW_GOALS) bumps scan_enable
 FLOW_MAKE = $(MAKE) -f flow/flow.mk --no-print-directory
 
 ifeq ($(LEVEL),)
@@ -75,7 +75,7 @@ define run_stage
 	@test -s $@ || { echo "$(LEVEL) $(1) wrote no $@"; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan_swap place views picture bumps check check-cases cts global_route route final gds pictures FORCE
+.PHONY: floorplan pdn scan_swap place views picture bumps check check-cases scan_enable cts global_route route final gds pictures FORCE
 FORCE:
 
 floorplan: $(B)/1_floorplan.odb
@@ -107,11 +107,21 @@ $(B)/hash/5_scan_stitch: $(B)/4_place.odb flow/scan_stitch.tcl $(SDC_FILE) $(COM
 $(B)/5_scan_stitch.odb: $(B)/hash/5_scan_stitch
 	$(call run_stage,5_scan_stitch,flow/scan_stitch.tcl)
 
+# Scan enable tree, at a level that names a script for it
+export PLACED_STAGE = 5_scan_stitch
+ifneq ($(SCAN_ENABLE_TCL),)
+PLACED_STAGE = 5_scan_enable
+scan_enable: $(B)/5_scan_enable.odb
+$(B)/hash/5_scan_enable: $(B)/5_scan_stitch.odb $(SCAN_ENABLE_TCL) $(SDC_FILE) $(COMMON)
+$(B)/5_scan_enable.odb: $(B)/hash/5_scan_enable
+	$(call run_stage,5_scan_enable,$(SCAN_ENABLE_TCL))
+endif
+
 # Stages from the clock tree on are repaired at the slow and fast corners
 TWO_CORNERS = env FAST_LIB_FILES="$(call corner_libs,FF)" FAST_ADDITIONAL_LIBS="$(FAST_ADDITIONAL_LIBS)"
 
 cts: $(B)/6_cts.odb
-$(B)/hash/6_cts: $(B)/5_scan_stitch.odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_BALANCE_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/hash/6_cts: $(B)/$(PLACED_STAGE).odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_BALANCE_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
 $(B)/6_cts.odb: $(B)/hash/6_cts
 	$(call run_stage,6_cts,flow/cts.tcl,$(TWO_CORNERS))
 
@@ -186,12 +196,12 @@ $(B)/$(LEVEL)_route.png: $(B)/final.def flow/picture.tcl
 # Floorplan and scan check, and its cases on a copy of the placed DEF
 CHECK_CASES = $(shell grep -l 'level = "$(LEVEL)"' tests/cases/floorplan_*.toml)
 
-check: $(B)/5_scan_stitch.odb
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --build $(B)
+check: $(B)/$(PLACED_STAGE).odb
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --build $(B) --stage $(PLACED_STAGE)
 
-check-cases: $(B)/5_scan_stitch.odb
+check-cases: $(B)/$(PLACED_STAGE).odb
 	@for case in $(CHECK_CASES); do \
-	  $(PYTHON) scripts/check_floorplan.py --case $$case --build $(B) || exit 1; \
+	  $(PYTHON) scripts/check_floorplan.py --case $$case --build $(B) --stage $(PLACED_STAGE) || exit 1; \
 	done
 
 endif

@@ -86,6 +86,21 @@ export SCAN_LANE_HEIGHT = 4
 # Within windows of this width, in um, each lane's flops are chained clock by clock
 export SCAN_CLOCK_WINDOW = 10
 
+# Scan enable tree
+# A trunk runs from the west pin along the strip centre, one buffer a section. Each
+# section's trunk buffer drives the leaf buffers of its row segments and tiles, through
+# branch buffers where they exceed the fanout. Each tile has a buffer of its own.
+export SCAN_ENABLE_TCL = flow/scan_enable.tcl
+export SCAN_EN_TRUNK_SPACING = 48
+export SCAN_EN_SEGMENT_WIDTH = 20
+export SCAN_EN_SEGMENT_ROWS = 16
+export SCAN_EN_BRANCH_SPAN = 60
+export SCAN_EN_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R
+# Slew target at SS on placement estimates, well under the kit's 320 ps, since routing and
+# extraction add to the longer nets
+export SCAN_EN_MAX_SLEW = 120
+
 # Placement
 export PLACE_DENSITY = 0.60
 # Placement is for wire length alone. Timed on ideal clocks, the placer buffered the
