@@ -391,10 +391,53 @@ def check_scan(check, settings, macros, design):
                  f"{count} chains hold {len(on_chain)} of {len(flops)} flops" +
                  (f", first missing {sorted(missing)[0]}" if missing else ""))
 
-    # Buffer tree on scan_en
-    loads = [connection for connection in nets.get(pin_net.get("scan_en"), []) if connection[0] != "PIN"]
+    # Buffer tree on scan_en, followed through every buffer and inverter from the port. The
+    # fanout limit holds on every net of a level that builds its own tree, elsewhere only at
+    # the port, since repair rebuffers the rest.
     limit = int(settings["SCAN_EN_MAX_FANOUT"])
-    check.result("scan_en tree", 0 < len(loads) <= limit, f"scan_en drives {len(loads)} pins, limit {limit}")
+    designed = bool(settings.get("SCAN_ENABLE_TCL"))
+    enable_pins = {(name, "SE") for name in flops}
+    enable_pins |= {(name, "SE") for name, component in components.items() if component["master"].startswith("ICG")}
+    enable_pins |= {(name, "scan_en") for name, component in components.items()
+                    if macros[component["master"]]["class"] == "BLOCK"}
+    driven_by = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if pin == "Y" and re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")):
+                driven_by[inst] = net
+    reached = set()
+    inverted = []
+    other = []
+    buffers = 0
+    widest = 0
+    depth = 0
+    level = [(pin_net["scan_en"], False)] if "scan_en" in pin_net else []
+    while level:
+        following = []
+        for net, odd in level:
+            loads = [(inst, pin) for inst, pin in nets.get(net, [])
+                     if inst != "PIN" and not (pin == "Y" and driven_by.get(inst) == net)]
+            if designed or depth == 0:
+                widest = max(widest, len(loads))
+            for inst, pin in loads:
+                if pin == "A" and inst in driven_by:
+                    buffers += 1
+                    following.append((driven_by[inst], odd != components[inst]["master"].startswith("INV")))
+                elif (inst, pin) in enable_pins:
+                    reached.add((inst, pin))
+                    if odd:
+                        inverted.append(f"{inst}/{pin}")
+                else:
+                    other.append(f"{inst}/{pin}")
+        level = following
+        depth += 1
+    missing = enable_pins - reached
+    check.result("scan_en tree", widest <= limit and not missing and not other and not inverted,
+                 f"{buffers} buffers in {depth} levels reach {len(reached)} of {len(enable_pins)} enable pins, "
+                 f"widest {'net' if designed else 'port net'} {widest} loads, limit {limit}" +
+                 (f", first missing {'/'.join(sorted(missing)[0])}" if missing else "") +
+                 (f", {len(inverted)} inverted, first {inverted[0]}" if inverted else "") +
+                 (f", {len(other)} other pins, first {other[0]}" if other else ""))
 
 
 def check_layers(check, settings, level, design):
@@ -458,21 +501,65 @@ def move_pin(path, name, edge, die):
         handle.write(text)
 
 
-def run_case(case_path, build):
+def net_statement(text, name):
+    match = re.search(r"^\s*-\s+" + re.escape(name) + r"\s[^;]*;", text, re.MULTILINE)
+    if not match:
+        raise SystemExit(f"check_floorplan: net {name} not found")
+    return match
+
+
+def disconnect(path, inst, pin):
+    with open(path) as handle:
+        text = handle.read()
+    nets = text.index("\nNETS ")
+    pattern = re.compile(r"\(\s*" + re.escape(inst) + r"\s+" + re.escape(pin) + r"\s*\)\s*")
+    match = pattern.search(text, nets)
+    if not match:
+        raise SystemExit(f"check_floorplan: pin {inst}/{pin} not found in {path}")
+    with open(path, "w") as handle:
+        handle.write(text[:match.start()] + text[match.end():])
+
+
+def merge_loads(path, source, target):
+    with open(path) as handle:
+        text = handle.read()
+    nets = text.index("\nNETS ")
+    source_match = net_statement(text[nets:], source)
+    statement = source_match.group(0)
+    loads = [load for load in re.findall(r"\(\s*\S+\s+\S+\s*\)", statement) if not re.search(r"\sY\s*\)$", load)]
+    kept = statement
+    for load in loads:
+        kept = kept.replace(load, "", 1)
+    text = text[:nets + source_match.start()] + kept + text[nets + source_match.end():]
+    target_match = net_statement(text[nets:], target)
+    head = re.match(r"\s*-\s+\S+", target_match.group(0)).group(0)
+    start = nets + target_match.start() + len(head)
+    text = text[:start] + " " + " ".join(loads) + text[start:]
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def run_case(case_path, build, stage):
     with open(case_path, "rb") as handle:
         case = tomllib.load(handle)
     level = case["level"]
     build = build or os.path.join(ROOT, "build", level)
     print(f"check_floorplan: case {case_path}, expecting {case['expect']}")
     with tempfile.TemporaryDirectory(prefix="check_floorplan_") as scratch:
-        placed = os.path.join(scratch, "5_scan_stitch.def")
+        placed = os.path.join(scratch, f"{stage}.def")
         floorplan = os.path.join(scratch, "3_scan_swap.def")
-        shutil.copy(os.path.join(build, "5_scan_stitch.def"), placed)
+        shutil.copy(os.path.join(build, f"{stage}.def"), placed)
         shutil.copy(os.path.join(build, "3_scan_swap.def"), floorplan)
         die = read_def(placed)["die"]
         for edit in case.get("move_pin", []):
             print(f"check_floorplan: moving {edit['name']} to the {edit['edge']} edge")
             move_pin(placed, edit["name"], edit["edge"], die)
+        for edit in case.get("disconnect", []):
+            print(f"check_floorplan: disconnecting {edit['inst']}/{edit['pin']}")
+            disconnect(placed, edit["inst"], edit["pin"])
+        for edit in case.get("merge_loads", []):
+            print(f"check_floorplan: moving the loads of {edit['source']} to {edit['target']}")
+            merge_loads(placed, edit["source"], edit["target"])
         status = run_checks(level, build, placed, floorplan)
     seen = "fail" if status else "pass"
     print(f"check_floorplan: case {'met' if seen == case['expect'] else 'missed'}, the check gave {seen}")
@@ -484,13 +571,14 @@ def main():
     parser.add_argument("--level", choices=["hdu_tile", "hdu_top"])
     parser.add_argument("--build", help="stage results, by default build/LEVEL")
     parser.add_argument("--case", help="a case from tests/cases, run on a copy of the placed DEF")
+    parser.add_argument("--stage", default="5_scan_stitch", help="the last stage before the clock tree")
     args = parser.parse_args()
     if args.case:
-        sys.exit(run_case(args.case, args.build))
+        sys.exit(run_case(args.case, args.build, args.stage))
     if not args.level:
         parser.error("give --level or --case")
     build = args.build or os.path.join(ROOT, "build", args.level)
-    sys.exit(run_checks(args.level, build, os.path.join(build, "5_scan_stitch.def"),
+    sys.exit(run_checks(args.level, build, os.path.join(build, f"{args.stage}.def"),
                         os.path.join(build, "3_scan_swap.def")))
 
 
