@@ -423,6 +423,53 @@ about 8,800 in eight chains, mainly the output FIFOs (3 x 5 x 344 = 5,160)
 and the column registers (8 x 344 = 2,752). That makes 40 chains, whose
 ports are all on the west edge. ``scan_en`` is driven through a buffer tree.
 
+At the top the tree is built in a flow stage of its own between the scan
+stitch and the clock tree. A buffer at the west pin drives a trunk along the
+strip centre, one buffer for each 48 um section, so that eight sections span
+the 383.8 um block. Each section's trunk buffer feeds the leaf buffers whose
+sinks lie in that section. A leaf buffer drives the enable pins of one row
+segment, 20 um wide and 16 rows (4.32 um) high, and a segment that holds more
+than 24 pins is split into equal leaves along x. Each tile's ``scan_en`` pin
+has a buffer of its own beside it, since the tile distributes the signal
+internally. Where a section has more leaves than its trunk buffer can take,
+they are halved across their longer side until each group fits within
+60 um and 23 loads, and every half gets a branch buffer. Leaf and branch
+buffers are placed at the centroid of their loads and then legalized.
+
+.. list-table:: Scan enable tree at the top
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Fanout of any tree net
+     - 24
+     - 24 enable pins at up to 1.03 fF each at SS, about 25 fF, plus the
+       wire of one segment stay well within a BUFx4
+   * - Row segment
+     - 20 um by 16 rows
+     - the 9,007 pins outside the tiles fill 257 segments, 35 on average,
+       so most segments take one or two leaves
+   * - Trunk section
+     - 48 um
+     - eight buffers from the west pin to the east band
+   * - Branch span
+     - 60 um
+     - the east band's leaves spread over the whole 237.6 um height, and one
+       net over that height stayed at 158 ps even from a BUFx16f
+   * - Slew target on placement estimates
+     - 120 ps
+     - leaves room under the kit's 320 ps limit for the routed wire and for
+       the sign-off extraction
+
+Each buffer is sized, from the leaves up, to the smallest of BUFx4, BUFx6f,
+BUFx8, BUFx12f and BUFx16f (RVT) that keeps every load under the target.
+Both timing modes hold ``scan_en`` by case analysis, and the timer then
+reports the slew of an ideal edge on the held nets, so repair never sees
+them. The stage therefore times the tree with the case analysis removed,
+and marks its nets and buffers ``dont_touch`` so that later repair neither
+resizes nor rebuffers them.
+
 Floorplan
 ---------
 

@@ -109,3 +109,13 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r09_top_signoff.rst``
+   * - R10
+     - top
+     - routed, designed ``scan_en`` tree; electrical and slack checks only
+     - -39.9
+     - -39.9
+     - -43.2 (SS)
+     - 0
+     - 0
+     - 91,186
+     - ``r10_scan_enable.rst``
