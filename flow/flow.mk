@@ -111,7 +111,7 @@ $(B)/5_scan_stitch.odb: $(B)/hash/5_scan_stitch
 export PLACED_STAGE = 5_scan_stitch
 ifneq ($(SCAN_ENABLE_TCL),)
 PLACED_STAGE = 5_scan_enable
-scan_enable: $(B)/5_scan_enable.odb
+place scan_enable: $(B)/5_scan_enable.odb
 $(B)/hash/5_scan_enable: $(B)/5_scan_stitch.odb $(SCAN_ENABLE_TCL) $(SDC_FILE) $(COMMON)
 $(B)/5_scan_enable.odb: $(B)/hash/5_scan_enable
 	$(call run_stage,5_scan_enable,$(SCAN_ENABLE_TCL))
