@@ -49,67 +49,92 @@ Results
 -------
 
 R10 is the top on the current RTL through the flow to GDS, checked with the
-sign-off command's ``electrical`` and ``slack`` checks only. The slew figures
-on ``scan_en`` after routing were read with the case analysis removed, from
-the flow's extraction and from the sign-off command's SS parasitics. The
-tree was compared by name, cell and connection between the stage's DEF and
-the final DEF.
+sign-off command's ``electrical`` and ``slack`` checks only. For comparison
+the same RTL was also taken from the scan stitch to GDS and through the same
+two checks with the flow of the previous commit, which has no tree stage.
+The slew figures on ``scan_en`` after routing were read with the case
+analysis removed, from the flow's extraction and from the sign-off command's
+SS parasitics. The tree was compared by name, cell and connection between
+the stage's DEF and the final DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before (R9)
-     - After (R10)
+     - R9 (previous RTL)
+     - Current RTL, no tree stage
+     - R10
    * - ``scan_en`` pins over 320 ps at SS, sign-off
      - 92
+     - 41
      - 0
-   * - Worst ``scan_en`` slew at SS, sign-off parasitics
+   * - Worst ``scan_en`` slew at SS, sign-off
      - 333.2 ps
+     - 341.4 ps
      - 142.6 ps (``scan_en_leaf_55/A``)
    * - Worst ``scan_en`` slew at SS, flow's extraction
      - 30.1 ps as the flow timed it, 338.1 ps without the case analysis
+     -
      - 150.0 ps
    * - Worst slew of the whole design at SS, sign-off
      - 333.2 ps
+     - 341.4 ps
      - 216.3 ps (``load_slew9369/A``, not on ``scan_en``)
    * - Buffers on ``scan_en``
-     - 658 (scan stitch on the current RTL)
+     -
+     - 658 at the scan stitch
      - 594: 1 at the pin, 8 trunk, 64 branch, 513 segment, 8 tile
    * - Levels, widest net
-     - 22 and 74 loads at the scan stitch on the current RTL, 91 loads on
-       R9's routed net
+     - 91 loads on the failing net
+     - 22 and 74 loads at the scan stitch
      - 15, 24 loads
    * - Tree changed after its stage
      -
+     -
      - no cell resized, added or removed, no connection changed; 19
        buffers moved by 1 to 1.9 um in later legalizing
+   * - Setup at SS, sign-off, without the synchronizer input
+     -
+     - +8.5 ps
+     - +4.9 ps
+   * - Hold at SS and FF, sign-off, without the synchronizer input
+     -
+     - +21.3 ps, +5.8 ps
+     - +22.9 ps, +8.2 ps
    * - Router markers after fill
+     - 0
      - 0
      - 0
    * - Gcells over the adjusted capacity at global route
      - 1,212
+     - 947
      - 862
-   * - Run time of the stage, clock tree, global route, route, GDS
+   * - Run time of the tree stage, clock tree, global route, route, GDS
      - none, 87, 81, 324, 59 s
+     - none, 146, 65, 262, 67 s
      - 2, 95, 60, 159, 63 s
-   * - Sign-off ``electrical`` and ``slack``
-     -
-     - 282 s
 
-The sign-off slack check on R10 at SS gives -39.9 ps of setup and -43.2 ps
-of hold (FF -36.5 ps, TT -39.0 ps), both on one endpoint, the path from
-``axil_aresetn`` into ``u_reset_control.u_axil_reset_synchronizer.first_stage``.
-Without it, the worst setup at SS is +4.9 ps (into ``u_tile0``) and the
-worst hold +22.9 ps at SS and +8.2 ps at FF, in both modes. The same flow
-without the new stage, run from the snapshot of the current RTL's scan
-stitch, misses the same endpoint at the clock tree and global route
-(-61.6 ps setup, -42.5 ps hold at SS), so the miss comes with the current
-RTL and its constraints and not with the tree. R9, on the previous RTL, had
-no such register.
+Both runs on the current RTL fail the slack check on one endpoint, the path
+from ``axil_aresetn`` into ``u_reset_control.u_axil_reset_synchronizer.first_stage``:
+-39.9 ps of setup at SS and -43.2 ps of hold at SS (TT -39.0 ps, FF -36.5 ps)
+on R10, and -37.9 ps and -40.8 ps without the tree stage. The miss comes
+with the current RTL and its constraints and not with the tree. R9, on the
+previous RTL, had no such register. In shift mode both runs meet setup and
+hold at every corner. With the tree the worst setup into ``u_tile0`` is
+3.6 ps smaller and the worst hold at FF 2.4 ps larger.
+
+The run times are from a machine that other runs were sharing. The layout
+stages ran on 4 threads where make was given ``THREADS=3``, because the
+flow sets its thread count from ``NUM_CORES``, which ``flow/flow.mk`` fixes
+at 4. The sign-off run of R10 took 282 s, the one without the tree stage
+2,848 s on a fully loaded machine.
+
+The electrical check of R10 failed only on the ``signoff/pending`` row for
+the ``scan_en`` slew, which was then removed.
 
 Not run: the other sign-off checks (the constraint audit, DRC, LVS,
 equivalence, the flat and own checks among them), equivalence of the new
-netlist, and the tile, whose views and GDS were used as they stood. The
-electrical check now fails only on the ``signoff/pending`` row for the
-``scan_en`` slew, which was removed.
+netlist, and the tile, whose views and GDS were used as they stood. R10 was
+made with the flow of the commit that adds the stage. The later commit that
+adds the stage to the ``place`` goal changes no stage, but make will redo
+the stages once, since ``flow/flow.mk`` is among their inputs.
