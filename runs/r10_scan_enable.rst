@@ -124,17 +124,18 @@ hold at every corner. With the tree the worst setup into ``u_tile0`` is
 3.6 ps smaller and the worst hold at FF 2.4 ps larger.
 
 The run times are from a machine that other runs were sharing. The layout
-stages ran on 4 threads where make was given ``THREADS=3``, because the
-flow sets its thread count from ``NUM_CORES``, which ``flow/flow.mk`` fixes
-at 4. The sign-off run of R10 took 282 s, the one without the tree stage
-2,848 s on a fully loaded machine.
+stages of R10 ran on 4 threads where make was given ``THREADS=3``, because
+the flow sets its thread count from ``NUM_CORES``, which ``flow/flow.mk``
+fixes at 4. Run again from the floorplan with ``NUM_CORES=3`` and the flow
+as finally committed, the top gave a final DEF identical to R10's (route
+218 s, GDS 77 s). The sign-off run of R10 took 282 s, the one without the
+tree stage 2,848 s on a fully loaded machine.
 
 The electrical check of R10 failed only on the ``signoff/pending`` row for
 the ``scan_en`` slew, which was then removed.
 
 Not run: the other sign-off checks (the constraint audit, DRC, LVS,
 equivalence, the flat and own checks among them), equivalence of the new
-netlist, and the tile, whose views and GDS were used as they stood. R10 was
-made with the flow of the commit that adds the stage. The later commit that
-adds the stage to the ``place`` goal changes no stage, but make will redo
-the stages once, since ``flow/flow.mk`` is among their inputs.
+netlist, and the tile, whose views and GDS were used as they stood. Every
+change to ``flow/flow.mk`` makes the tile's stages stale too, so the top was
+run with the tile's views and GDS and the top's netlist held as they were.
