@@ -16,8 +16,8 @@ The tree was whatever repair made of it in the scan stitch, and repair never
 saw its slew. Both modes hold ``scan_en`` by case analysis, and on a held net
 the timer used in the flow reports the slew of an ideal edge and estimates no
 wire. On the R9 database the same pin read 30.1 ps with the case analysis in
-place and 338.1 ps without it. Later repair could therefore also size the
-tree's buffers down freely.
+place and 338.1 ps without it. Nothing kept later repair from resizing the
+tree's buffers either.
 
 Fix
 ---
@@ -51,7 +51,7 @@ Results
 R10 is the top on the current RTL through the flow to GDS, checked with the
 sign-off command's ``electrical`` and ``slack`` checks only. For comparison
 the same RTL was also taken from the scan stitch to GDS and through the same
-two checks with the flow of the previous commit, which has no tree stage.
+two checks with the flow as it stood before the tree stage.
 The slew figures on ``scan_en`` after routing were read with the case
 analysis removed, from the flow's extraction and from the sign-off command's
 SS parasitics. The tree was compared by name, cell and connection between
