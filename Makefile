@@ -81,23 +81,24 @@ formal-cases: build-dir
 	done
 
 # Hand-off views for chip integration
-# The parasitics come from the sign-off command's own extraction, so make signoff must have run.
+# The parasitics come from the sign-off command's own extraction, so make signoff must have run on
+# these layouts. Each level's views and constraints are built and checked before anything is copied.
 HANDOFF = build/handoff
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk
 
 .PHONY: handoff
-handoff: hdu_tile-gds hdu_top-gds
-	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=hdu_top views
-	@test -d build/signoff/hdu_top/parasitics || { echo "handoff: run make signoff first, for the parasitics"; exit 1; }
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tile
-	cp build/hdu_top/final.gds $(HANDOFF)/hdu_top.gds
-	cp build/hdu_top/hdu_top.lef build/hdu_top/hdu_top_ss.lib build/hdu_top/hdu_top_tt.lib build/hdu_top/hdu_top_ff.lib $(HANDOFF)/
-	cp build/hdu_top/final.v $(HANDOFF)/hdu_top.v
-	cp constraints/hdu_top_func.sdc constraints/hdu_top_shift.sdc $(HANDOFF)/
-	for corner in SS TT FF; do cp build/signoff/hdu_top/parasitics/$$corner.spef $(HANDOFF)/hdu_top_$$corner.spef; done
-	cp build/hdu_tile/final.v $(HANDOFF)/tile/hdu_tile.v
-	cp build/hdu_tile/hdu_tile.lef build/hdu_tile/hdu_tile_ss.lib build/hdu_tile/hdu_tile_tt.lib build/hdu_tile/hdu_tile_ff.lib $(HANDOFF)/tile/
-	for corner in SS TT FF; do cp build/signoff/hdu_tile/parasitics/$$corner.spef $(HANDOFF)/tile/hdu_tile_$$corner.spef; done
+handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
+	$(HANDOFF_MAKE) LEVEL=hdu_tile NUM_CORES=$(THREADS) handoff-views
+	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) handoff-views
+	$(HANDOFF_MAKE) LEVEL=hdu_tile -j$(THREADS) handoff-constraints
+	$(HANDOFF_MAKE) LEVEL=hdu_top -j$(THREADS) handoff-constraints
+	rm -rf $(HANDOFF)
+	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-copy HANDOFF_DIR=$(HANDOFF)
+	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-copy HANDOFF_DIR=$(HANDOFF)/tile
+	cp signoff/hdu_top_bumps.toml $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: views in $(HANDOFF)"
+	@cat $(HANDOFF)/SHA256SUMS
 
 # IR maps per rail at the power-virus load, drawn from the sign-off runs into doc/images
 IR_MAP_WIDTH_hdu_tile = 300
