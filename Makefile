@@ -90,8 +90,8 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk
 handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
 	$(HANDOFF_MAKE) LEVEL=hdu_tile NUM_CORES=$(THREADS) handoff-views
 	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) handoff-views
-	$(HANDOFF_MAKE) LEVEL=hdu_tile -j$(THREADS) handoff-constraints
-	$(HANDOFF_MAKE) LEVEL=hdu_top -j$(THREADS) handoff-constraints
+	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-constraints
+	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-constraints
 	rm -rf $(HANDOFF)
 	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-copy HANDOFF_DIR=$(HANDOFF)
 	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-copy HANDOFF_DIR=$(HANDOFF)/tile

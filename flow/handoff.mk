@@ -28,48 +28,24 @@ $(B)/$(LEVEL)_tt.lib: private export ADDITIONAL_LIBS = $(macro_libs_tt)
 $(B)/$(LEVEL)_ff.lib: $(macro_libs_ff)
 $(B)/$(LEVEL)_ff.lib: private export ADDITIONAL_LIBS = $(macro_libs_ff)
 
-# Sign-off parasitics
-$(SIGNOFF_PARASITICS)/%.spef:
-	@echo "handoff: no sign-off parasitics $@, so run make signoff first"
-	@exit 1
+# Stand-alone constraints and their check
+# The sessions run in a make of their own, which sees the netlist, parasitics and macro views as
+# plain files. Run in parallel here, the tile views' forced rules would start several flow makes
+# of the tile at once, and these race on its stage hashes.
+CONSTRAINTS_MAKE = $(MAKE) --no-print-directory -f flow/handoff_constraints.mk -j$(THREADS) \
+  LEVEL=$(LEVEL) B=$(B) DESIGN_NAME=$(DESIGN_NAME) OPENROAD=$(OPENROAD) \
+  HANDOFF_LEFS="$(strip $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+  $(foreach corner,ss tt ff,HANDOFF_LIBS_$(corner)="$(strip $(call corner_libs,$(call upper,$(corner))))" \
+    HANDOFF_MACRO_LIBS_$(corner)="$(strip $(macro_libs_$(corner)))")
 
-# Stand-alone constraints and their check, one mode and corner a session
-# $(call handoff_env,mode,corner)
-handoff_env = HANDOFF_TOP=$(DESIGN_NAME) HANDOFF_CORNER=$(2) \
-  HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-  HANDOFF_LIBS="$(strip $(call corner_libs,$(call upper,$(2))) $(macro_libs_$(2)))" \
-  HANDOFF_NETLIST=$(B)/final.v HANDOFF_SPEF=$(SIGNOFF_PARASITICS)/$(call upper,$(2)).spef \
-  HANDOFF_SDC=constraints/$(LEVEL)_$(1).sdc HANDOFF_OUT=$(H)/$(LEVEL)_$(1)_$(2).sdc \
-  HANDOFF_FIGURES=$(H)/$(LEVEL)_$(1)_$(2).figures
-
-define handoff_constraints
-$(H)/$(LEVEL)_$(1)_$(2).sdc: constraints/$(LEVEL)_$(1).sdc $(B)/final.v $(SIGNOFF_PARASITICS)/$(call upper,$(2)).spef \
-    $(macro_libs_$(2)) flow/handoff_sdc.tcl flow/handoff_load.tcl
-	@mkdir -p $(H)
-	@echo "== $(LEVEL) hand-off constraints $(1) $(2)"
-	@test $(SIGNOFF_PARASITICS)/$(call upper,$(2)).spef -nt $(B)/final.def || \
-	  { echo "handoff: $(SIGNOFF_PARASITICS) is older than $(B)/final.def, so run the sign-off again"; exit 1; }
-	@env $(call handoff_env,$(1),$(2)) $(OPENROAD) -no_splash -exit -threads 1 flow/handoff_sdc.tcl \
-	  < /dev/null > $(H)/$(LEVEL)_$(1)_$(2).log 2>&1; status=$$$$?; \
-	  grep -E "^(FAIL|Error|parasitics:|project:|handoff_sdc:)" $(H)/$(LEVEL)_$(1)_$(2).log; \
-	  test $$$$status -eq 0 && test -s $$@
-
-$(H)/$(LEVEL)_$(1)_$(2).check: $(H)/$(LEVEL)_$(1)_$(2).sdc flow/handoff_check.tcl
-	@echo "== $(LEVEL) hand-off constraints check $(1) $(2)"
-	@env $(call handoff_env,$(1),$(2)) $(OPENROAD) -no_splash -exit -threads 1 flow/handoff_check.tcl \
-	  < /dev/null > $(H)/$(LEVEL)_$(1)_$(2).check.log 2>&1; status=$$$$?; \
-	  grep -E "^(PASS|FAIL|Error|parasitics:)" $(H)/$(LEVEL)_$(1)_$(2).check.log; \
-	  warnings=$$$$(sed -n '/^sdc: reading/,/^sdc: read /p' $(H)/$(LEVEL)_$(1)_$(2).check.log | grep -E "WARNING|ERROR|Error"); \
-	  if [ -n "$$$$warnings" ]; then echo "FAIL the constraints do not read cleanly:"; echo "$$$$warnings"; status=1; fi; \
-	  grep -q "^sdc: read " $(H)/$(LEVEL)_$(1)_$(2).check.log || { echo "FAIL the constraints were not read"; status=1; }; \
-	  test $$$$status -eq 0 && touch $$@
-endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
-
-.PHONY: handoff-views handoff-constraints handoff-copy
+.PHONY: handoff-views handoff-constraints handoff-check-cases handoff-copy
 handoff-views: views
 
-handoff-constraints: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(LEVEL)_$(mode)_$(corner).check))
+handoff-constraints: $(B)/final.v $(B)/final.def $(macro_libs_ss) $(macro_libs_tt) $(macro_libs_ff)
+	@$(CONSTRAINTS_MAKE) constraints
+
+handoff-check-cases: $(B)/final.v $(B)/final.def
+	@$(CONSTRAINTS_MAKE) cases
 
 # Copy the level's views into HANDOFF_DIR
 handoff-copy:
@@ -80,22 +56,3 @@ handoff-copy:
 	cp $(B)/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(B)/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_PARASITICS)/$(call upper,$(corner)).spef $(HANDOFF_DIR)/$(LEVEL)_$(corner).spef &&) true
 	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(LEVEL)_$(mode)_$(corner).sdc)) $(HANDOFF_DIR)/
-
-# Show the generator and the check failing on their bad inputs, at the slow corner
-# $(call handoff_case,case,script,sdc variable,expected line)
-handoff_case = echo "== hand-off case $(1)"; \
-  cp $(H)/$(LEVEL)_func_ss.figures $(H)/cases/$(1).figures; \
-  env $(call handoff_env,func,ss) HANDOFF_OUT=$(H)/cases/$(1).out.sdc HANDOFF_FIGURES=$(H)/cases/$(1).figures \
-    $(3)=tests/cases/$(1).sdc $(OPENROAD) -no_splash -exit -threads 1 $(2) < /dev/null > $(H)/cases/$(1).log 2>&1; \
-  grep -E "^(PASS|FAIL)" $(H)/cases/$(1).log; \
-  if grep -qE "^$(4)" $(H)/cases/$(1).log; then echo "handoff-check-cases: $(1) fails, as it must"; \
-  else echo "handoff-check-cases: $(1) did not fail as expected"; status=1; fi
-
-.PHONY: handoff-check-cases
-handoff-check-cases: $(H)/$(LEVEL)_func_ss.sdc
-	@mkdir -p $(H)/cases
-	@status=0; \
-	$(call handoff_case,handoff_unresolved,flow/handoff_sdc.tcl,HANDOFF_SDC,FAIL cannot resolve); \
-	$(call handoff_case,handoff_sourced,flow/handoff_check.tcl,HANDOFF_OUT,FAIL .* does not stand alone); \
-	$(call handoff_case,handoff_budgets_from_edge,flow/handoff_check.tcl,HANDOFF_OUT,FAIL input_setup); \
-	exit $$status
