@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] handoff_load.tcl]
 set sdc $::env(HANDOFF_OUT)
+set label [file rootname [file tail $sdc]]
 set failed 0
 
 # Refuse anything that reaches outside the file
@@ -10,7 +11,7 @@ set text [read $handle]
 close $handle
 foreach pattern {{^\s*source\s} {/opt/} {-reference_pin} {at_mean_arrival} {mean_clock_arrival}} {
   if {[regexp -line -- $pattern $text]} {
-    puts "FAIL $sdc does not stand alone: it matches $pattern"
+    puts "FAIL $label does not stand alone: it matches $pattern"
     set failed 1
   }
 }
@@ -29,6 +30,9 @@ if {[dict size $project] == 0} {
   exit 1
 }
 set copy [slack_figures]
+proc figure {value} {
+  expr {$value eq "none" ? $value : [format %.3f $value]}
+}
 dict for {name value} $project {
   set own [dict get $copy $name]
   if {$value eq "none" || $own eq "none"} {
@@ -36,7 +40,8 @@ dict for {name value} $project {
   } else {
     set same [expr {abs($value - $own) < 0.01}]
   }
-  set line [format "%s %s: project %s ps, hand-off %s ps" [expr {$same ? "PASS" : "FAIL"}] $name $value $own]
+  set line [format "%s %s %s: project %s ps, hand-off %s ps" [expr {$same ? "PASS" : "FAIL"}] $label $name \
+    [figure $value] [figure $own]]
   puts $line
   if {!$same} {
     set failed 1
@@ -44,7 +49,7 @@ dict for {name value} $project {
 }
 
 if {$unannotated > 0} {
-  puts "FAIL $unannotated drivers lack parasitics, so the parasitics are not of this netlist"
+  puts "FAIL $label: $unannotated loaded drivers lack parasitics, so the parasitics are not of this netlist"
   set failed 1
 }
 exit $failed

@@ -62,5 +62,5 @@ cases: $(H)/$(LEVEL)_func_ss.sdc
 	@status=0; \
 	$(call handoff_case,handoff_unresolved,flow/handoff_sdc.tcl,HANDOFF_SDC,FAIL cannot resolve); \
 	$(call handoff_case,handoff_sourced,flow/handoff_check.tcl,HANDOFF_OUT,FAIL .* does not stand alone); \
-	$(call handoff_case,handoff_budgets_from_edge,flow/handoff_check.tcl,HANDOFF_OUT,FAIL input_setup); \
+	$(call handoff_case,handoff_budgets_from_edge,flow/handoff_check.tcl,HANDOFF_OUT,FAIL .* input_setup); \
 	exit $$status
