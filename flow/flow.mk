@@ -49,7 +49,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
-export NUM_CORES = 4
+export NUM_CORES = $(THREADS)
 
 include flow/$(LEVEL).mk
 
