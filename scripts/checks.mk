@@ -43,9 +43,9 @@ $(OWN_LIBERTY)/%.lib: $(OWN_LIB_DIR)/%.lib
 own-kit: $(foreach corner,SS TT FF,$(call own_libs,$(corner)))
 	@test -n "$(FLOW_HOME)" || { echo "FAIL own checks: FLOW_HOME is not set"; exit 2; }
 
-# $(call own_flat,script,corner,mode,extra sdc,report)
+# $(call own_flat,script,corner,mode,extra sdc,report[,top run])
 own_flat = env TECH_LEF=$(OWN_TECH_LEF) SC_LEF="$(OWN_CELL_LEFS)" CORNER_LIBS="$(strip $(call own_libs,$(2)))" \
-  FLAT_TOP=hdu_top TOP_RUN=$(TOP_RUN) BLOCK_RUN=$(TILE_RUN) BLOCK_INSTANCES="$(TILE_INSTANCES)" \
+  FLAT_TOP=hdu_top TOP_RUN=$(or $(6),$(TOP_RUN)) BLOCK_RUN=$(TILE_RUN) BLOCK_INSTANCES="$(TILE_INSTANCES)" \
   CORNER=$(2) MODE=$(3) SDC=constraints/hdu_top_$(3).sdc EXTRA_SDC=$(4) REPORT=$(5) \
   CONSTRAINTS="$(wildcard constraints/*.sdc)" CORE_CLOCK=clk DIVIDED_CLOCK=clk_axi \
   CORE_LATENCY_PS=$(CORE_LATENCY_PS) DIVIDED_LATENCY_PS=$(DIVIDED_LATENCY_PS) \
@@ -135,8 +135,20 @@ own_case = echo "== case $(1)"; mkdir -p $(OWN_OUT)/cases; \
     echo "PASS case $(1): $$(grep -m1 '$(strip $(3))' $(OWN_OUT)/cases/$(1).log | cut -c1-160)"; \
   else echo "FAIL case $(1): no line like '$(strip $(3))', see $(OWN_OUT)/cases/$(1).log"; status=1; fi
 
+# Top run whose SPEF lacks the nets listed in the parasitics case
+PARASITICS_CASE = tests/cases/flat_parasitics_dropped_net.txt
+PARASITICS_CASE_RUN = $(OWN_OUT)/cases/flat_parasitics_run
+drop_nets = awk -v nets="$$(grep -v '^\#' $(1))" 'BEGIN { split(nets, names); for (i in names) drop[names[i]] = 1 } \
+  /^\*[0-9]+ / && ($$2 in drop) { ids[$$1] = 1 } /^\*D_NET / { skip = ($$2 in ids) } !skip { print } /^\*END/ { skip = 0 }'
+
 own-check-cases: own-kit
 	@status=0; \
+	mkdir -p $(PARASITICS_CASE_RUN)/parasitics; \
+	ln -sfn $(abspath $(TOP_RUN)/layout) $(PARASITICS_CASE_RUN)/layout; \
+	$(call drop_nets,$(PARASITICS_CASE)) $(TOP_RUN)/parasitics/SS.spef > $(PARASITICS_CASE_RUN)/parasitics/SS.spef; \
+	$(call own_case,flat_parasitics_dropped_net,\
+	  $(call own_flat,scripts/flat_timing.tcl,SS,func,,$(OWN_OUT)/cases/flat_parasitics.rpt,$(PARASITICS_CASE_RUN)),\
+	  ^FAIL flat parasitics func SS: 1 loaded drivers without parasitics, first clock_trunk_0/Y); \
 	$(call own_case,flat_timing_uncertainty,\
 	  $(call own_flat,scripts/flat_timing.tcl,SS,func,tests/cases/flat_timing_uncertainty.sdc,$(OWN_OUT)/cases/flat_timing.rpt),\
 	  ^FAIL flat setup func SS); \
