@@ -11,6 +11,9 @@ EQCHECK = eqcheck
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 
+# Hold repair on a routed level, sourced by the layout's mode hooks
+export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+
 # Cells kept out of synthesis
 # The platform's weak cells stay barred as in the router's repair. Flip-flops are limited to DFFHQN, whose
 # scan twin SDFH the physical flow swaps in after the floorplan. Clock gates come only from the RTL.
