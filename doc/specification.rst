@@ -571,6 +571,17 @@ leaves 1,085.8 ps to share between the tile and the top.
      - 265.8 ps
      -
 
+In ``shift`` mode every data port is budgeted on ``scan_clk`` with 0 ps of
+hold from the registers' mean clock arrival. The register file is clocked
+through the divider's gate, about 50 ps after that mean at FF, so the
+AXI4-Lite inputs have the least hold room of any path in that mode. The top's
+route stage therefore repairs hold against the shift constraints as well.
+The top alone takes the mean over its own registers, while flat timing takes
+it over the tiles' registers too. In the flat timing of R9 at FF the mean is
+321.9 ps over the top's 8,973 registers and 316.1 ps over all 55,461, so the
+flat budgets start 5.8 ps earlier. The shift hold margin of 12 ps is these
+6 ps and the 5 ps of mission-mode hold margin, rounded up.
+
 The registered pins give the top the larger share because the return lanes,
 the configuration and the event counts run along the strip, while the tile
 side is a register close to the pin. The allocation loop runs from the

@@ -122,7 +122,8 @@ $(B)/7_global_route.odb: $(B)/hash/7_global_route
 
 route: $(B)/8_route.odb
 final: $(B)/final.odb
-$(B)/hash/8_route: $(B)/7_global_route.odb flow/route.tcl $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/hash/8_route: $(B)/7_global_route.odb flow/route.tcl $(SHIFT_HOLD_TCL) $(SHIFT_SDC_FILE) $(ROUTED_REPAIR_HOOK) \
+  $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
 $(B)/8_route.odb $(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/hash/8_route
 	$(call run_stage,8_route,flow/route.tcl,$(TWO_CORNERS))
 

@@ -133,6 +133,14 @@ export GLOBAL_ROUTE_REPAIR_DESIGN = 0
 # tracks cross the strip's east end at a derate of 0.25 and more nets than that need them.
 export ROUTING_LAYER_ADJUSTMENT = M2-M3 0.25 M4-M7 0.15
 
+# Shift mode
+# The route stage also repairs hold against the shift constraints, which no other stage
+# reads. The margin is derived in the specification, section Timing budgets.
+export SHIFT_SDC_FILE = constraints/hdu_top_shift.sdc
+export SHIFT_HOLD_TCL = flow/hdu_top_shift_hold.tcl
+export SHIFT_HOLD_MARGIN = 12
+export SHIFT_HOLD_ROUNDS = 2
+
 # Register balance
 # The tiles' clock pins, the octants' plain registers and the registers behind
 # each clock gate are delayed until all meet the latest of them. The tiles'

@@ -35,6 +35,11 @@ if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
   repair_routed_timing -setup_margin 0 -hold_margin 0 -rounds $::env(ROUTED_REPAIR_ROUNDS)
 }
 
+# Repair the level's other modes before the fill
+if {[info exists ::env(SHIFT_HOLD_TCL)] && $::env(SHIFT_HOLD_TCL) ne ""} {
+  source $::env(SHIFT_HOLD_TCL)
+}
+
 # Fill the rows and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
