@@ -109,3 +109,33 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r09_top_signoff.rst``
+   * - R10
+     - top
+     - routed on the current RTL, no shift-mode step
+     - -37.9 (flat)
+     - -37.9 (flat)
+     - -68.0 (flat)
+     - \-
+     - 0
+     - 91,186
+     - ``r10_flat_timing.rst``
+   * - R11
+     - top
+     - R10 with shift-mode hold repair alone
+     - -37.9 (flat)
+     - -37.9 (flat)
+     - -68.0 (flat)
+     - \-
+     - 0
+     - 91,186
+     - ``r10_flat_timing.rst``
+   * - R12
+     - top
+     - R10 with shift-mode hold repair, both modes timed
+     - -37.9 (flat)
+     - -37.9 (flat)
+     - -68.0 (flat)
+     - \-
+     - 0
+     - 91,186
+     - ``r10_flat_timing.rst``
