@@ -139,3 +139,13 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r10_flat_timing.rst``
+   * - R13
+     - top
+     - R9 with shift-mode hold repair, both modes timed, outside the flow
+     - +18.8 (flat)
+     - 0
+     - +8.9 (FF, flat)
+     - \-
+     - not checked
+     - 91,186
+     - ``r10_flat_timing.rst``

@@ -143,6 +143,38 @@ limits rose by four::
 
 R12's netlist is therefore R10's, cell for cell.
 
+R13 shows the step where mission mode passes. It is R9's routed top (the
+previous RTL) with the fill taken out, the step run on it as in the route
+stage, and the fill put back, in a session outside the flow. The loop kept
+both rounds (160 and then 106 hold buffers, 2,340 to 2,606 in all), and its
+last detailed route ended with no violations. Shift hold at FF rose from
+-4.1 to +11.4 ps in the flow's own timing, and mission-mode setup at SS
+stayed at +16.8 ps. ``make own-flat-timing`` on R13 and R8 passes every
+mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure (ps)
+     - R9
+     - R13
+   * - Shift hold, FF
+     - -2.3 (sign-off SPEF)
+     - +8.9
+   * - Shift hold, SS
+     - +22.0
+     - +31.6
+   * - Func setup, SS
+     - +18.8
+     - +18.8
+   * - Func hold, FF / SS
+     - +6.3 / +22.0
+     - +8.9 / +31.6
+
+The worst shift and mission-mode hold of R13 is now inside the tiles
+(``u_tile4/issue_args_q[39]`` into a call-assembly register), and no
+register-file input is among the five worst.
+
 Left open
 ---------
 
@@ -150,10 +182,11 @@ Left open
   run here, flat and in the flow: ``axil_aresetn`` into
   ``u_reset_control.u_axil_reset_synchronizer.first_stage`` misses setup by
   37.9 ps at SS and hold by 68.0 ps at SS and 53.0 ps at FF. The shift
-  step's repair loop cannot gain while that path fails, so the step has
-  not been shown to raise shift hold with mission mode timed.
-* No sign-off run has read R10 to R12, and the tile's sign-off runs are
-  R8's. The tile's route stage will run again at its next build, because
-  ``flow/route.tcl`` changed, though its settings did not.
+  step's repair loop cannot gain while that path fails, so on the current
+  RTL the step is shown to work only through R13.
+* No sign-off run has read R10 to R13, and the tile's sign-off runs are
+  R8's. R13 was not checked by the router after its fill. The tile's route
+  stage will run again at its next build, because ``flow/route.tcl``
+  changed, though its settings did not.
 * ``make own-check-cases`` was run here for the new case alone, not for the
   other cases.
