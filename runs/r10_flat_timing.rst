@@ -75,8 +75,8 @@ and its reference pin lies in ``u_tile3``. The other six failing endpoints
 
 The top's route stage now repairs hold against the shift constraints too
 (``flow/hdu_top_shift_hold.tcl``, sourced by ``flow/route.tcl`` before the
-fill), aiming at the 12 ps margin that the specification derives (Timing
-budgets). A first form timed the shift constraints alone. It lifted flat
+fill), aiming at the 12 ps margin derived in Masbate-HDU specification,
+Timing budgets. A first form timed the shift constraints alone. It lifted flat
 shift hold from +2.1 to +5.4 ps, but one of its buffers (``hold44740``, on
 ``acc_req_ready[2]`` into the output FIFO's head gate) took mission-mode
 setup from +19.2 to +6.1 ps flat at SS, and to -15.6 ps in the flow's own
