@@ -91,7 +91,10 @@ clock-built database (stages 1 to 7 of R10). The tile is R8. Flat figures
 come from ``make own-flat-timing`` with ``TOP_RUN`` on an extraction of each
 run's DEF with the kit's wire and via resistances (``rcx_patterns.rules``),
 not from a sign-off run. On R9's DEF that extraction gives the same 824,753
-segments and the same -2.3 ps as the sign-off SPEF.
+segments and the same -2.3 ps as the sign-off SPEF. R12 was also read on the
+SPEF that the sign-off command extracted from its DEF (``signoff run
+signoff/hdu_top.toml --only parasitics``, stopped once the SPEF was written,
+so without a verdict), and every flat figure was the same.
 
 .. list-table::
    :header-rows: 1
@@ -188,5 +191,6 @@ Left open
   R8's. R13 was not checked by the router after its fill. The tile's route
   stage will run again at its next build, because ``flow/route.tcl``
   changed, though its settings did not.
-* ``make own-check-cases`` was run here for the new case alone, not for the
-  other cases.
+* ``make own-check-cases`` on the sign-off runs R8 and R9 passed all eight
+  cases, the new one included. The other own checks (clock tree, Vt mix, IR,
+  reset and scan) were not run on R10 to R13.
