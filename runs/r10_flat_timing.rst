@@ -174,9 +174,18 @@ mode and corner:
      - +6.3 / +22.0
      - +8.9 / +31.6
 
-The worst shift and mission-mode hold of R13 is now inside the tiles
-(``u_tile4/issue_args_q[39]`` into a call-assembly register), and no
-register-file input is among the five worst.
+On R13 the path of R9 above has two more buffers and meets hold by
+21.1 ps::
+
+   362.9 v hold28351/Y (BUFx2_ASAP7_75t_R)
+   374.6 v hold47653/Y (BUFx2_ASAP7_75t_R)
+   386.3 v hold47654/Y (BUFx2_ASAP7_75t_R)
+   386.3 v u_register_file.write_data[29]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+
+The worst AXI4-Lite input there meets hold by 13.7 ps
+(``u_register_file.write_data[18]``). The worst shift and mission-mode hold
+of R13 is now inside the tiles (``u_tile4/issue_args_q[39]`` into a
+call-assembly register).
 
 Left open
 ---------
