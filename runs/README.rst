@@ -119,3 +119,43 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r10_scan_enable.rst``
+   * - R11
+     - top
+     - routed on the current RTL, no shift-mode step
+     - -37.9 (flat)
+     - -37.9 (flat)
+     - -68.0 (flat)
+     - \-
+     - 0
+     - 91,186
+     - ``r11_flat_timing.rst``
+   * - R12
+     - top
+     - R11 with shift-mode hold repair alone
+     - -37.9 (flat)
+     - -37.9 (flat)
+     - -68.0 (flat)
+     - \-
+     - 0
+     - 91,186
+     - ``r11_flat_timing.rst``
+   * - R13
+     - top
+     - R11 with shift-mode hold repair, both modes timed
+     - -37.9 (flat)
+     - -37.9 (flat)
+     - -68.0 (flat)
+     - \-
+     - 0
+     - 91,186
+     - ``r11_flat_timing.rst``
+   * - R14
+     - top
+     - R9 with shift-mode hold repair, both modes timed, outside the flow
+     - +18.8 (flat)
+     - 0
+     - +8.9 (FF, flat)
+     - \-
+     - not checked
+     - 91,186
+     - ``r11_flat_timing.rst``
