@@ -1,6 +1,11 @@
 # Routed repair hook
 
-# Repair hold on the extracted wires and route the new cells, with the router's own ECO loop
+# Repair setup and hold on the extracted wires and route the new cells, with the router's own ECO loop
+proc repair_routed {setup_margin hold_margin rounds} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $rounds
+}
+
+# Repair hold alone on the extracted wires and route the new cells
 proc repair_routed_hold {margin rounds} {
   repair_routed_timing -skip_design -setup_margin 0 -hold_margin $margin -rounds $rounds
 }
