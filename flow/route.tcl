@@ -37,8 +37,9 @@ extract_parasitics -for_timing
 constrain_built_tree
 extract_parasitics -for_timing
 report_corner_timing 8_route_before
+source $::env(ROUTED_REPAIR_HOOK)
 if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
-  repair_routed_timing -setup_margin 0 -hold_margin 0 -rounds $::env(ROUTED_REPAIR_ROUNDS)
+  repair_routed 0 0 $::env(ROUTED_REPAIR_ROUNDS)
 }
 
 # Repair the level's other modes before the fill
