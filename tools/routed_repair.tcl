@@ -1,4 +1,4 @@
-# Routed repair hook
+# Routed extraction and repair hooks
 
 # Repair setup and hold on the extracted wires and route the new cells, with the router's own ECO loop
 proc repair_routed {setup_margin hold_margin rounds} {
@@ -8,4 +8,10 @@ proc repair_routed {setup_margin hold_margin rounds} {
 # Repair hold alone on the extracted wires and route the new cells
 proc repair_routed_hold {margin rounds} {
   repair_routed_timing -skip_design -setup_margin 0 -hold_margin $margin -rounds $rounds
+}
+
+# Extract the routed wires for timing with the platform's pattern rules
+proc extract_routed {} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing
 }
