@@ -155,13 +155,13 @@ views: $(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib $(B)/$(LEVEL)_tt.lib $(B)/$(LEVEL)
 $(B)/views.sdc: $(SDC_FILE)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/final.odb $(B)/views.sdc flow/views.tcl
+$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK)
 	$(call run_stage,views_ss,flow/views.tcl,env VIEW_CORNER=ss)
 
-$(B)/$(LEVEL)_tt.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl
+$(B)/$(LEVEL)_tt.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK)
 	$(call run_stage,views_tt,flow/views.tcl,env VIEW_CORNER=tt LIB_FILES="$(call corner_libs,TT)")
 
-$(B)/$(LEVEL)_ff.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl
+$(B)/$(LEVEL)_ff.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK)
 	$(call run_stage,views_ff,flow/views.tcl,env VIEW_CORNER=ff LIB_FILES="$(call corner_libs,FF)")
 
 ifeq ($(LEVEL),hdu_top)

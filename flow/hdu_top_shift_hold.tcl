@@ -12,12 +12,11 @@ define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $::e
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing
+extract_routed
 report_corner_timing 8_route_shift_before
 
 # Aim past zero by the shift hold margin, since the flat view counts the mean arrival over the
 # tiles' registers too and so moves the port budgets earlier than the top alone sees them
-source $::env(ROUTED_REPAIR_HOOK)
 repair_routed_hold $::env(SHIFT_HOLD_MARGIN) $::env(SHIFT_HOLD_ROUNDS)
 report_corner_timing 8_route_shift
 

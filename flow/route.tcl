@@ -28,16 +28,15 @@ set antenna_nets [check_antennas -report_file $::env(RESULTS_DIR)/reports/8_rout
 puts "8_route: $antenna_rules layers with antenna rules, $antenna_nets nets over them"
 
 # Repair timing on extracted wires where the route lost it
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+source $::env(ROUTED_REPAIR_HOOK)
+extract_routed
 
 # Pick the port budgets' reference pins again on the extracted wires, as sign-off does. The SDC
 # was read on estimated wires, where the register nearest the mean arrival was another one.
 # Extract once more, since the SDC's port loads are timed wrongly until the wires are read again.
 constrain_built_tree
-extract_parasitics -for_timing
+extract_routed
 report_corner_timing 8_route_before
-source $::env(ROUTED_REPAIR_HOOK)
 if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
   repair_routed 0 0 $::env(ROUTED_REPAIR_ROUNDS)
 }
@@ -57,9 +56,9 @@ set drc_report $::env(RESULTS_DIR)/reports/8_route.final_drc.rpt
 detailed_route -check_only -output_drc $drc_report
 puts "8_route: [count_markers $drc_report] routing markers after fill"
 
-extract_parasitics -for_timing
+extract_routed
 constrain_built_tree
-extract_parasitics -for_timing
+extract_routed
 report_clock_tree 8_route
 report_corner_timing 8_route
 save_stage 8_route

@@ -8,8 +8,8 @@ source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/views.sdc
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+source $::env(ROUTED_REPAIR_HOOK)
+extract_routed
 
 set corner $::env(VIEW_CORNER)
 set name $::env(DESIGN_NAME)
