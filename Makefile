@@ -23,7 +23,7 @@ all: build-dir hdu_tile-gds hdu_top-gds
 
 # Testbench, coverage and mutants on RTL
 function: build-dir
-	$(SIGNOFF) run signoff/hdu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	$(SIGNOFF) run signoff/hdu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
 function-tile: build-dir
 	$(SIGNOFF) run signoff/hdu_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_tile

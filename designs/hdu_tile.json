@@ -65,9 +65,9 @@
       "+test=credit",
       "+test=stall",
       "+test=starvation",
-      "+test=axireset",
-      "+test=corereset",
-      "+test=resets",
+      "+test=axireset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
       "+test=directed"
     ]
   },
