@@ -19,6 +19,15 @@ if {[llength $clock_nets] > 0} {
 }
 clock_tree_synthesis {*}$tree_options
 
+# Spread the clock buffers of hot mesh cells before the timing repair, where the level asks for it
+set hotspots [expr {[info exists ::env(HOTSPOT_TCL)] && $::env(HOTSPOT_TCL) ne ""}]
+if {$hotspots} {
+  source $::env(HOTSPOT_TCL)
+  set_virus_activity 6_cts
+  estimate_parasitics -placement
+  spread_clock_buffers 6_cts [hot_mesh_cells 6_cts_spread]
+}
+
 # Time against the tree and balance the level's own trunk
 constrain_built_tree
 estimate_parasitics -placement
@@ -36,8 +45,16 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -warn_on_max_buffer_count
+
 detailed_placement
 check_placement -verbose
+
+# Strap the mesh cells that are still hot
+if {$hotspots} {
+  set_virus_activity 6_cts
+  add_hot_straps 6_cts [hot_mesh_cells 6_cts_straps]
+  hot_mesh_cells 6_cts_repaired
+}
 
 estimate_parasitics -placement
 report_clock_tree 6_cts

@@ -111,7 +111,7 @@ $(B)/5_scan_stitch.odb: $(B)/hash/5_scan_stitch
 TWO_CORNERS = env FAST_LIB_FILES="$(call corner_libs,FF)" FAST_ADDITIONAL_LIBS="$(FAST_ADDITIONAL_LIBS)"
 
 cts: $(B)/6_cts.odb
-$(B)/hash/6_cts: $(B)/5_scan_stitch.odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_BALANCE_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
+$(B)/hash/6_cts: $(B)/5_scan_stitch.odb flow/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_BALANCE_TCL) $(HOTSPOT_TCL) $(SDC_FILE) $(COMMON) $(FAST_ADDITIONAL_LIBS)
 $(B)/6_cts.odb: $(B)/hash/6_cts
 	$(call run_stage,6_cts,flow/cts.tcl,$(TWO_CORNERS))
 

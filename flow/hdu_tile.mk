@@ -70,6 +70,23 @@ export SETUP_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 10
 export HOLD_MARGIN = 10
 
+# Hot-spot repair
+# HOTSPOT_REPAIR=0 builds the grid and clock tree without it. Mesh cells whose estimated drop at
+# the power-virus load reaches HOTSPOT_DROP_PCT of the supply, half of the tile's share, get
+# their clock buffers moved up to HOTSPOT_CLOCK_MOVE um toward their loads and padded, and a
+# strap pair on M5 and M6 across their middle. Port buffer chains toggle at the port rate.
+HOTSPOT_REPAIR ?= 1
+export HOTSPOT_TCL = $(if $(filter 1,$(HOTSPOT_REPAIR)),flow/hotspots.tcl)
+export HOTSPOT_SUPPLY = 0.7
+export HOTSPOT_SOURCE_PITCH = 1.0
+export HOTSPOT_ACTIVITY = 0.1
+export HOTSPOT_PORT_ACTIVITY = 0.5
+export HOTSPOT_QUIET_PORTS = scan_* rst_n
+export HOTSPOT_DROP_PCT = 0.2
+export HOTSPOT_CLOCK_PADDING = 8
+export HOTSPOT_CLOCK_MOVE = 3.0
+export HOTSPOT_MIN_INTERVAL = 2.0
+
 # Global route
 export MIN_CLOCK_ROUTING_LAYER = M4
 export GLOBAL_ROUTE_REPAIR = 1
