@@ -111,3 +111,24 @@ ir-maps:
 	      --rail $$rail --width $$(if [ $$level = hdu_tile ]; then echo $(IR_MAP_WIDTH_hdu_tile); else echo $(IR_MAP_WIDTH_hdu_top); fi) --bin 6 || exit 1; \
 	  done; \
 	done
+
+# Tile maps before and after the hot-spot repair, each rail on one scale
+# BEFORE and AFTER name two sign-off runs of the tile with power and ir.
+.PHONY: ir-maps-repair
+ir-maps-repair:
+	@test -n "$(BEFORE)" -a -n "$(AFTER)" || { echo "ir-maps-repair: set BEFORE and AFTER to two sign-off runs"; exit 2; }
+	for rail in VDD VSS; do \
+	  $(PYTHON) scripts/ir_map_pair.py $(BEFORE)/ir/$$rail.voltage.csv $(AFTER)/ir/$$rail.voltage.csv \
+	    doc/images/hdu_tile_ir_$${rail}_before.png doc/images/hdu_tile_ir_$${rail}_after.png \
+	    --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	done
+
+# Hot spots of a tile run, with the hold pad told apart from other hold buffers
+# The pad is the chain of hold buffers behind the ports whose -min delay carries the tile's hold margin.
+HOLD_PAD_PORTS = core_* rst_n return_* config_* table_* issue_* event_* held_slots*
+
+.PHONY: ir-hotspots
+ir-hotspots:
+	@test -n "$(RUN)" || { echo "ir-hotspots: set RUN to a sign-off run of the tile with power and ir"; exit 2; }
+	$(PYTHON) scripts/ir_hotspots.py $(RUN) $(RUN)/layout/final.def --netlist $(RUN)/layout/final.v \
+	  --pad-ports $(foreach pattern,$(HOLD_PAD_PORTS),'$(pattern)') --output $(RUN)/hotspots.txt
