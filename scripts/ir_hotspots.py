@@ -162,6 +162,49 @@ def read_straps(path, rail):
     return straps
 
 
+def read_pins(path, rail):
+    """Pin shapes of one supply net from a DEF: {layer: [(x1, y1, x2, y2, width)]} in um."""
+    pins = defaultdict(list)
+    scale = None
+    inside = False
+    shapes = []
+    with open(path) as handle:
+        for line in handle:
+            if scale is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    scale = float(match.group(1))
+                continue
+            if line.startswith("END PINS"):
+                break
+            match = re.match(r"\s*- (\S+) \+ NET (\S+)", line)
+            if match:
+                inside = match.group(2) == rail
+                shapes = []
+                continue
+            if not inside:
+                continue
+            match = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                shapes.append((match.group(1), *(float(v) for v in match.groups()[1:])))
+                continue
+            match = re.search(r"(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", line)
+            if match:
+                x, y = (float(v) for v in match.groups())
+                for layer, x1, y1, x2, y2 in shapes:
+                    width = min(x2 - x1, y2 - y1)
+                    if x2 - x1 >= y2 - y1:
+                        pins[layer].append(((x + x1) / scale, (y + (y1 + y2) / 2) / scale,
+                                            (x + x2) / scale, (y + (y1 + y2) / 2) / scale, width / scale))
+                    else:
+                        pins[layer].append(((x + (x1 + x2) / 2) / scale, (y + y1) / scale,
+                                            (x + (x1 + x2) / 2) / scale, (y + y2) / scale, width / scale))
+                shapes = []
+    if scale is None or not pins:
+        raise ReadError(f"{path}: no pin shapes of {rail}")
+    return pins
+
+
 def nearest(straps, layer, x, y):
     """Distance to the nearest stripe of a layer, and its offset across the stripe."""
     best = None
@@ -222,6 +265,7 @@ def main():
         try:
             drops = read_drops(f"{arguments.run}/ir/{rail}.voltage.csv", rail, arguments.supply)
             straps = read_straps(arguments.def_file, rail)
+            pins = read_pins(arguments.def_file, rail)
         except (ReadError, OSError) as error:
             raise SystemExit(f"ir_hotspots: {error}")
         missing = [name for name in drops if name not in power]
@@ -247,7 +291,7 @@ def main():
             ", ".join(f"{name} {hot_classes[name]}" for name in CLASSES if hot_classes.get(name)))
 
         say(f"{'window (um)':<24} {'mV':>6} {'uW':>7} {'clock':>5} {'pad':>4} {'hold':>4} {'reg':>4} "
-            f"{'other':>5}  M5 strap  M6 pin  worst instance")
+            f"{'other':>5}  M5 strap       M6 strap       M6 pin         worst instance")
         window_power = defaultdict(float)
         for key in ranked[:arguments.regions]:
             names = windows[key]
@@ -266,12 +310,14 @@ def main():
             worst_name = max(names, key=lambda name: drops[name][2])
             x, y, drop = drops[worst_name]
             strap = nearest(straps, "M5", x, y)
-            pin = nearest(straps, "M6", x, y)
+            upper = nearest(straps, "M6", x, y)
+            pin = nearest(pins, "M6", x, y)
             strap_text = f"x {strap[1]:6.2f} ({strap[0]:.2f})" if strap else "none"
+            upper_text = f"y {upper[1]:6.2f} ({upper[0]:.2f})" if upper else "none"
             pin_text = f"y {pin[1]:6.2f} ({pin[0]:.2f})" if pin else "none"
             say(f"{x_low:6.1f}-{x_low + arguments.window:5.1f}, {y_low:5.1f}-{y_low + arguments.window:5.1f} "
                 f"{drop * 1e3:6.3f} {watts * 1e6:7.1f} {clock:>5} {counts['hold pad']:>4} {counts['hold buffer']:>4} "
-                f"{counts['register']:>4} {other:>5}  {strap_text}  {pin_text}  "
+                f"{counts['register']:>4} {other:>5}  {strap_text}  {upper_text}  {pin_text}  "
                 f"{worst_name} {power[worst_name][0]}")
 
         # Share of each class in the power of these windows
