@@ -638,6 +638,16 @@ VDD and VSS. Hot spots under clustered clock buffers are cleared by
 spreading those buffers and adding straps and vias, and the IR maps are kept
 from before and after the repair.
 
+In the tile the rails reach the grid only at the M2 to M5 via stacks under
+the M5 straps, 5.4 um apart, so the drop peaks where many clock buffers sit
+between two straps. The tile's flow estimates the drop at the virus load
+after the clock tree is built. A mesh cell (the space between neighbouring
+M5 and M6 strap pairs) is hot when either rail reaches 0.2% of the supply,
+half of the tile's share. The clock buffers of hot mesh cells are moved
+toward their loads and padded, and each cell that stays hot gets a strap
+pair on M5 and M6 across its middle. The new M6 straps are not pins, so the
+tile's abstract stays the same.
+
 Threshold voltages
 ------------------
 

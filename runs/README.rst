@@ -109,3 +109,14 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r09_top_signoff.rst``
+   * - R10
+     - tile
+     - routed with the supply hot-spot repair; power, IR, timing, clocks,
+       routing and grid checks
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r10_tile_ir_repair.rst``

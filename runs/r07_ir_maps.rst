@@ -41,6 +41,7 @@ Sources: the tile's whole sign-off run R8 (12.77 mW at the virus workload)
 and the top's ``power`` and ``ir`` run on the layout of R9 (143.3 mW, the
 tiles counted at their own run's power). The sum over the eight tile
 placements is in the record of the top's sign-off: the worst is u_tile5 on
-VSS at 2.62% at 1.25 times virus power, against 3%. No hot-spot repair has
-been made, so there are no after-repair maps. Which cells sit under the hot
-spots was not examined.
+VSS at 2.62% at 1.25 times virus power, against 3%. The hot spots of these
+tile maps, the cells under them and their repair are given in the record
+*Supply hot-spot repair of the tile*, with maps before and after the repair
+on one scale per rail.
