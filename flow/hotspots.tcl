@@ -5,7 +5,9 @@
 # toggle at the port rate and every other pin off the clock nets at the plain rate. The rates
 # are set pin by pin because a global rate would override those of the chains and the clocks.
 proc set_virus_activity {stage} {
-  set chain_cells {}
+
+  # Collect the buffer chains behind the data ports that switch
+  set chain_cells [dict create]
   foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
     if {[$net getSigType] ne "SIGNAL"} {
@@ -26,10 +28,10 @@ proc set_virus_activity {stage} {
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in $chain_cells} {
+        if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $chain_cells [$inst getName]]} {
           continue
         }
-        lappend chain_cells [$inst getName]
+        dict set chain_cells [$inst getName] 1
         foreach other [$inst getITerms] {
           if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
             lappend nets [$other getNet]
@@ -38,13 +40,17 @@ proc set_virus_activity {stage} {
       }
     }
   }
+
+  # Leave the clock nets at the clock's own rate
   set clock_nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} {
       lappend clock_nets [$net getName]
     }
   }
-  set chain_pins [get_pins -of_objects [get_cells $chain_cells]]
+
+  # Set the rates, with every clock gate open
+  set chain_pins [get_pins -of_objects [get_cells [dict keys $chain_cells]]]
   set clock_pins [get_pins -of_objects [get_nets $clock_nets]]
   set_power_activity -pins [delete_from_list [get_pins -of_objects [get_cells *]] [concat $chain_pins $clock_pins]] \
     -activity $::env(HOTSPOT_ACTIVITY)
@@ -53,7 +59,7 @@ proc set_virus_activity {stage} {
   if {[llength $gates] > 0} {
     set_power_activity -pins [get_pins -of_objects $gates -filter "name == ENA"] -activity 0 -duty 1
   }
-  puts "$stage: [llength $chain_cells] port and hold buffers at activity $::env(HOTSPOT_PORT_ACTIVITY)"
+  puts "$stage: [dict size $chain_cells] port and hold buffers at activity $::env(HOTSPOT_PORT_ACTIVITY)"
 }
 
 # Return the strap centres of a net on a layer, sorted across the straps
@@ -143,6 +149,9 @@ proc hot_mesh_cells {stage} {
     }
     while {[gets $handle line] >= 0} {
       lassign [lrange [split $line ,] end-2 end] x y volts
+      if {![string is double -strict $volts] || ![string is double -strict $y]} {
+        error "hotspots: unparsed line in $voltages: $line"
+      }
       set drop [expr {$net eq "VDD" ? $::env(HOTSPOT_SUPPLY) - $volts : $volts}]
       set key [list [interval_of $columns [expr {$x * $dbu}]] [interval_of $rows [expr {$y * $dbu}]]]
       if {![dict exists $worst $key] || $drop > [dict get $worst $key]} {
@@ -253,6 +262,8 @@ proc spread_clock_buffers {stage cells} {
         set output [$iterm getNet]
       }
     }
+
+    # Find the centre of the buffer's loads
     set x_sum 0.0
     set y_sum 0.0
     set loads 0
@@ -269,6 +280,8 @@ proc spread_clock_buffers {stage cells} {
     if {$loads == 0} {
       continue
     }
+
+    # Move the buffer toward it, at most the reach
     lassign [$inst getLocation] x y
     set box [$inst getBBox]
     set dx [expr {$x_sum / $loads - ([$box xMin] + [$box xMax]) / 2.0}]
