@@ -63,8 +63,8 @@ only at the M2 to M5 via stacks under each M5 strap, every 5.4 um. A cell
 midway between two straps sees the most rail resistance, and a stack of
 BUFx12 cells at about 28 uA each on the same rails adds up there. The
 north edge is the other weak band: the last M6 pin pair lies 2.1 um (VDD)
-and 2.5 um (VSS) below the core edge, so the strip-facing port buffers there are fed only through
-the ends of the M5 straps.
+and 2.5 um (VSS) below the core edge, so the strip-facing port buffers
+there are fed only through the ends of the M5 straps.
 
 Repair
 ------
@@ -103,7 +103,8 @@ In the repaired run the flow's log reads::
    6_cts: 116 M5 and 104 M6 strap pieces added, 3210 stack vias onto the rails
    6_cts_repaired: VSS estimated worst drop 1.70 mV, 2 mesh cells at 1.40 mV or more
 
-58 of the 289 mesh cells got straps. The estimate reads about 10% high
+58 of the 289 mesh cells got an M5 pair, and 52 of them an M6 pair as well
+(the bottom row is too narrow for one). The estimate reads about 10% high
 against sign-off on the layout of R8 (2.60 and 2.79 mV against 2.22 and
 2.58 mV), and before legalization it reads the stacked cells higher still.
 
@@ -113,8 +114,8 @@ Results
 Sign-off figures come from ``signoff run signoff/hdu_tile.toml --only
 power,ir`` (before: the layout of R8, which gave R8's figures again; after:
 the repaired layout) and ``--only slack,clocks,electrical,routing,grid`` on
-the repaired layout. Together these runs on the repaired layout are R10.
-All of their checks passed.
+the repaired layout, and ``--only drc,lvs``. Together these runs on the
+repaired layout are R10. All of their checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -220,30 +221,43 @@ chain of hold buffers behind those ports (``HOLD_PAD_PORTS`` in the
      - 0.3% / 1.0%
      - 0.8% / 3.6%
 
-The pad holds a sixth of the placed cells but hardly any of the hot-spot
-power, so it was left as it is, and the SDC is unchanged. Even without the
-pad the worst VSS windows would lose only 3.6% of their power. The moved clock buffers shift the clock
-arrival at some port registers, and the pad and the other hold buffers grew
-by 435 cells (about 0.04 mW). A repair with padding alone (no moves, not
+The pad holds 15% of the placed cells but hardly any of the hot-spot power,
+so it was left as it is, and the SDC is unchanged. Even without the pad the
+worst VSS windows would lose only 3.6% of their power. The moved clock
+buffers shift the clock arrival at some port registers, and the pad and the
+other hold buffers grew by 435 cells (about 0.04 mW). A repair with padding alone (no moves, not
 signed off) grew them by 103 cells, but its flow estimate was 0.1 to 0.2 mV
 worse.
+
+Timing across the hierarchy
+---------------------------
 
 The project's flat timing (``make own-flat-timing``) on the repaired tile
 and the top of R9 gives the same hold as with the R8 tile: +6.2 ps at FF
 and +22.0 ps at SS in func mode (R8 tile: +6.3 and +22.0 ps). Setup at SS is
 +26.0 ps (R8 tile: +18.8 ps). The shift-mode hold at FF (-2.4 ps, from
 ``axil_*`` ports into the register file) and the 44 drivers without
-parasitics are the top's open items and do not involve the tile.
+parasitics are the top's open items and do not involve the tile. The
+project's clock tree check (``make own-clock-tree``) on the same pair
+passes at SS, TT and FF. At SS the block's skew is 65.1 ps (R8 tile:
+63.8 ps) against 100 ps, the skew inside a tile is 18.9 ps (16.2 ps)
+against 80 ps, and the latest register is clocked at 529.0 ps (527.7 ps)
+against 595 ps.
 
 What was not run
 ----------------
 
-* The DRC deck was not run on the repaired layout. The new straps and vias
-  copy the grid's own shapes, and the grid and routing checks passed.
+* The DRC deck ran on two draws of 36 of the die's 81 windows (the default
+  and ``--seed 2``) and passed, with LVS; the other windows were not
+  checked. The unjudged markers of the rules that stock blocks break grew
+  with the new via stacks (V4.M5.AUX.2 from 4,360 to 5,318, V2.M3.AUX.2
+  from 2,180 to 2,659, V5.M6.AUX.2 from 454 to 814, first draw against
+  R8), as the grid's own stacks already break those rules.
 * The top has not been rebuilt against the new tile views. The tile's LEF
   is unchanged (its M6 is obstructed over the whole tile already), and the
   timing views differ only by the new layout's delays.
 * The flat timing used the top of R9, which was built from the previous
   RTL.
-* Only one setting of the repair was signed off. The threshold (0.2%), the
-  move (3 um) and the padding (8 sites) were set from the flow's estimate.
+* Only the final setting was timed at sign-off. The threshold (0.2%), the
+  move (3 um) and the padding (8 sites) were chosen from the flow's
+  estimate and the three IR runs above, not swept.
