@@ -112,7 +112,7 @@ this file give the cause and fix of each.
    * - R10
      - tile
      - routed with the supply hot-spot repair; power, IR, timing, clocks,
-       routing and grid checks
+       routing, grid, DRC and LVS checks
      - +37.8
      - 0
      - +8.8 (FF)
