@@ -159,3 +159,14 @@ this file give the cause and fix of each.
      - not checked
      - 91,186
      - ``r11_flat_timing.rst``
+   * - R15
+     - tile
+     - routed with the supply hot-spot repair; power, IR, timing, clocks,
+       routing, grid, DRC and LVS checks
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r15_tile_ir_repair.rst``
