@@ -44,6 +44,10 @@ export SCAN_EN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_LANE_HEIGHT = 4
 # Within windows of this width, in um, each lane's flops are chained clock by clock
 export SCAN_CLOCK_WINDOW = 10
+# The tile's scan_en tree is built by the placer's repair, and its shift mode needs no routed step;
+# these settings are cleared because the top's flow calls this one with its own in the environment
+export SCAN_ENABLE_TCL =
+export SHIFT_HOLD_TCL =
 
 # Placement
 export PLACE_DENSITY = 0.66
