@@ -774,15 +774,20 @@ counterexample becomes a directed case. The planned runs are:
   each chain, and a four-state simulation in which no control output is
   unknown after reset.
 
-All twelve runs pass on the RTL, and the sustained workload gives 2,860
-calls per 1,000 cycles. Results on netlists are in the run records.
+All twelve runs pass on the frozen RTL, and the sustained workload gives
+2,885 calls per 1,000 cycles (2,860 before the power-up reset grew by one
+cycle with the synchronizer). Results on netlists are in the run records.
 
 RTL freeze
 ----------
 
-RTL freeze has not been declared. The four-state start-up check shows that
-from unknown register values the clock divider never produces a ``clk_axi``
-edge, because its hold condition reads only the ``clk_axi`` register of
-``axil_aresetn``. A ``clk`` sample of the port cured that in simulation but
-could not meet setup and hold together, so it was taken out again, and the
-divider needs another change before the RTL can be frozen.
+The RTL is frozen at commit ``16e4c14`` ("Keep the AXI4-Lite domain's
+reset in clk and hold its outputs low in reset"), the last change to
+``rtl/``. The two changes before it brought ``axil_aresetn`` into ``clk``
+through a synchronizer and moved the AXI4-Lite domain's reset into the
+divider, for the reasons given in Clocks, resets and modes. From the freeze
+on, the landing checks also judge coverage, and a change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit
+message. The outline of each level is fixed with it, as a goal of the
+specification's limits (tile 7,150 to 7,300 um2, top 90,300 to 92,100
+um2).
