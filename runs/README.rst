@@ -170,3 +170,43 @@ this file give the cause and fix of each.
      - 0
      - 7,224
      - ``r15_tile_ir_repair.rst``
+   * - R16
+     - top
+     - routed, synchronizer bound of 1,500 ps
+     - -31.2
+     - -31.2
+     - -63.7 (SS)
+     - 0
+     - 0
+     - 91,186
+     - ``r16_divider_startup.rst``
+   * - R17
+     - top
+     - routed, bound of one ``clk_axi`` period, SDC read again after extraction
+     - -4.7
+     - -12.0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r16_divider_startup.rst``
+   * - R18
+     - top
+     - whole sign-off of R17, stopped after macros; crossings failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 91,186
+     - ``r16_divider_startup.rst``
+   * - R19
+     - top
+     - routed on the frozen RTL with the merged flow
+     - +25.1
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r16_divider_startup.rst``
