@@ -30,7 +30,7 @@ own_libs = $(foreach vt,RVT LVT SLVT,\
   $(OWN_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-.PHONY: own-checks own-check-cases own-flat-timing own-clock-tree own-vt-mix own-reset own-ir own-scan own-kit own-sim-files
+.PHONY: own-checks own-check-cases own-flat-timing own-clock-tree own-vt-mix own-reset own-ir own-ir-flat own-scan own-kit own-sim-files
 
 # Sequential cells with the clock gates' arcs made unconditional
 # The kit's ICG timing arcs carry a when condition, so the timer passes no clock edge where ENA or SE
@@ -89,6 +89,24 @@ own-ir:
 	@$(PYTHON) scripts/ir_sum.py --top-ir $(TOP_RUN)/ir --tile-ir $(TILE_RUN)/ir --instances $(TILE_INSTANCES) \
 	  --power-scale $(IR_POWER_SCALE) --limit-pct $(IR_LIMIT_PCT)
 
+# Static IR drop at each tile placement, from one flat analysis of the top with every
+# tile's grid and cells, fed at the bumps alone. The sum above adds the tile's worst
+# drop to the top's drop at a tile that the top's analysis lumps into one node, so it
+# cannot see how each placement lines up with the bumps.
+IR_FLAT_OUT ?= $(OWN_OUT)/ir_flat
+IR_BUMPS = signoff/hdu_top_bumps.toml
+own-ir-flat:
+	@echo "== ir flat"
+	@$(PYTHON) scripts/ir_flat.py --top-run $(TOP_RUN) --tile-run $(TILE_RUN) --bumps $(IR_BUMPS) \
+	  --lef $(OWN_CELL_LEFS) --out $(IR_FLAT_OUT)
+	@echo "solving the flat network, log in $(IR_FLAT_OUT)/solve.log"
+	@env FLAT_DIR=$(IR_FLAT_OUT) TECH_LEF=$(OWN_TECH_LEF) SC_LEF="$(OWN_CELL_LEFS)" SET_RC_TCL=$(OWN_KIT)/setRC.tcl \
+	  RAILS="VDD VSS" $(call own_time,scripts/ir_flat.tcl) < /dev/null > $(IR_FLAT_OUT)/solve.log 2>&1 || \
+	  { tail -5 $(IR_FLAT_OUT)/solve.log; echo "FAIL ir flat: cannot run, the solve failed"; exit 2; }
+	@grep '^ir flat:' $(IR_FLAT_OUT)/solve.log
+	@$(PYTHON) scripts/ir_placements.py --flat $(IR_FLAT_OUT) --tile-ir $(TILE_RUN)/ir --top-ir $(TOP_RUN)/ir \
+	  --bumps $(IR_BUMPS) --power-scale $(IR_POWER_SCALE) --limit-pct $(IR_LIMIT_PCT)
+
 # Simulation inputs: the kit's models, the final netlists and the bench
 OWN_SIM_DIR = $(OWN_OUT)/sim
 OWN_NETLISTS = $(TILE_RUN)/layout/final.v $(TOP_RUN)/layout/final.v
@@ -119,7 +137,7 @@ own-scan: own-sim-files
 	  $(call own_simulate,$(OWN_SIM_DIR),$(OWN_SIM_DIR)/files.f,netlist_tb,+test=scan +table=$(abspath $(OWN_SIM_DIR)/chains.memh)))
 
 # Every check, each run even where another failed
-OWN_CHECKS = own-flat-timing own-clock-tree own-vt-mix own-ir own-reset own-scan
+OWN_CHECKS = own-flat-timing own-clock-tree own-vt-mix own-ir own-ir-flat own-reset own-scan
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -153,6 +171,11 @@ own-check-cases: own-kit
 	  $(PYTHON) scripts/ir_sum.py --top-ir tests/cases/ir_hot_tile/top --tile-ir tests/cases/ir_hot_tile/tile \
 	    --instances $(TILE_INSTANCES) --power-scale $(IR_POWER_SCALE) --limit-pct $(IR_LIMIT_PCT),\
 	  ^FAIL ir sum: worst u_tile5 VDD); \
+	$(call own_case,ir_flat_hot_placement,\
+	  $(PYTHON) scripts/ir_placements.py --flat tests/cases/ir_flat_hot_placement/flat \
+	    --tile-ir tests/cases/ir_flat_hot_placement/tile --bumps tests/cases/ir_flat_hot_placement/bumps.toml \
+	    --power-scale $(IR_POWER_SCALE) --limit-pct $(IR_LIMIT_PCT),\
+	  ^FAIL ir placements: worst u_tile3 VDD); \
 	$(call own_case,reset_short,\
 	  $(MAKE) --no-print-directory own-reset RESET_PLUSARGS="$$(cat tests/cases/reset_short.plusargs)",\
 	  ^unknown at the end of reset:.*core_req_ready); \
