@@ -75,6 +75,23 @@ export BUMP_PAD = 16
 export BUMP_STRAP_PITCH = 10
 export BUMP_STRAP_WIDTH = 1.6
 
+# Hot-spot repair
+# The power-virus IR maps put the worst drop over the east band, far from the bumps,
+# and over the tiles, which draw most of the current through their M6 pins. After
+# the tree is built, M7 and M8 straps are added between the mesh's own over those
+# regions, and clock buffers that stand in clusters (the balance delays and the taps'
+# first buffers) are padded apart before legalization. HOTSPOT_REPAIR=0 builds the
+# layout without the repair from the same scripts.
+HOTSPOT_REPAIR ?= 1
+export HOTSPOT_TCL = $(if $(filter 1,$(HOTSPOT_REPAIR)),flow/hdu_top_hotspots.tcl)
+export HOTSPOT_MACRO = hdu_tile
+export HOTSPOT_CLOCK_RADIUS = 3
+export HOTSPOT_CLOCK_NEIGHBOURS = 4
+export HOTSPOT_CLOCK_PADDING = 8
+
+# The repair counts in the clock tree stage's content hash
+$(or $(B),build/$(LEVEL))/hash/6_cts: $(HOTSPOT_TCL)
+
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_FIRST_PORT = 32

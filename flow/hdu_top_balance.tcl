@@ -156,3 +156,8 @@ foreach group $groups {
 }
 puts "trunk: $added delay buffers"
 estimate_parasitics -placement
+
+# Repair the IR hot spots, with the tree in place and before legalization
+if {$::env(HOTSPOT_TCL) ne ""} {
+  source $::env(HOTSPOT_TCL)
+}
