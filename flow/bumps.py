@@ -51,6 +51,25 @@ def bump_array(size, pitch, pad):
     return [first + index * pitch for index in range(count)]
 
 
+def bump_sites(width, height, pitch, pad):
+    """Bump centres of each net, VDD where column and row add up even."""
+    sites = {"VDD": [], "VSS": []}
+    for column, x in enumerate(bump_array(width, pitch, pad)):
+        for row, y in enumerate(bump_array(height, pitch, pad)):
+            sites["VDD" if (column + row) % 2 == 0 else "VSS"].append((x, y))
+    return sites
+
+
+def read_grid(path):
+    """Pitch and pad from the header of a bump file."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"# Bump pitch ([0-9.]+) um, pad ([0-9.]+) um", line)
+            if match:
+                return float(match.group(1)), float(match.group(2))
+    raise ValueError(f"{path}: no bump pitch and pad in its header")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -72,9 +91,8 @@ def main():
     # Spread points over each pad on the straps of the pad's own net
     sources = {"VDD": [], "VSS": []}
     half = args.pad / 2
-    for column, x in enumerate(columns):
-        for row, y in enumerate(rows):
-            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+    for net, sites in bump_sites(width, height, args.pitch, args.pad).items():
+        for x, y in sites:
             covered = [strap for strap in straps[net] if abs(strap[0] / units - x) <= half]
             if not covered:
                 sys.exit(f"bumps: no {net} strap under the pad at ({x:.2f}, {y:.2f})")

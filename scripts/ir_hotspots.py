@@ -10,7 +10,9 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_flat import ReadError, plain, read_def, read_sources  # noqa: E402
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from bumps import bump_sites, read_grid  # noqa: E402
+from ir_flat import ReadError, plain, read_def  # noqa: E402
 
 CLASSES = [
     ("clock tree", r"^(clkbuf_|clock_|clk)"),
@@ -145,12 +147,14 @@ def main():
         units = design["units"]
         masters = {plain(name): master for name, master, *_ in design["components"]}
         power = read_power(args.power)
-        sources = read_sources(args.bumps)
+        pitch, pad = read_grid(args.bumps)
+        die = design["die"]
+        sites = bump_sites((die[2] - die[0]) / units, (die[3] - die[1]) / units, pitch, pad)
         rails = {}
         for rail in args.rails:
             print(f"reading {args.voltages}/{rail}.voltage.csv")
             rails[rail] = read_drops(f"{args.voltages}/{rail}.voltage.csv", rail, args.supply)
-    except (ReadError, OSError) as error:
+    except (ReadError, OSError, ValueError) as error:
         print(f"FAIL ir hotspots: cannot run, {error}")
         return 2
 
@@ -159,7 +163,7 @@ def main():
         print(f"\n{rail}: worst drop {worst * 1000:.2f} mV ({100 * worst / args.supply:.2f}%), "
               f"{len(groups)} regions within {100 * args.share:.0f}% of it, {args.bin:g} um bins")
         rail_straps = straps(design["wires"][rail], units)
-        bumps = bump_centres(sources[rail])
+        bumps = sites[rail]
         for number, group in enumerate(groups[: args.regions], start=1):
             low_x = min(column for column, _ in group) * args.bin
             high_x = (max(column for column, _ in group) + 1) * args.bin
@@ -207,20 +211,6 @@ def main():
                       f"{'x' if closest[2] else 'y'} = {closest[1]:.2f} um, "
                       f"{abs(closest[1] - (peak_x if closest[2] else peak_y)):.2f} um away")
     return 0
-
-
-def bump_centres(points, pad=16.0):
-    """Group the feed points of one net into bumps."""
-    centres = []
-    for _, x, y in points:
-        for centre in centres:
-            if abs(centre[0] - x) <= pad and abs(centre[1] - y) <= pad:
-                centre[2].append((x, y))
-                break
-        else:
-            centres.append([x, y, [(x, y)]])
-    return [(sum(p[0] for p in members) / len(members), sum(p[1] for p in members) / len(members))
-            for _, _, members in centres]
 
 
 if __name__ == "__main__":

@@ -5,12 +5,11 @@ import argparse
 import csv
 import math
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from bumps import bump_array  # noqa: E402
+from bumps import bump_sites, read_grid  # noqa: E402
 from ir_flat import ReadError, plain, supply_volts  # noqa: E402
 
 
@@ -51,18 +50,6 @@ def placements(path):
         raise ReadError(f"{path}: {error}")
 
 
-def bump_grid(path):
-    try:
-        with open(path) as handle:
-            for line in handle:
-                match = re.match(r"# Bump pitch ([0-9.]+) um, pad ([0-9.]+) um", line)
-                if match:
-                    return float(match.group(1)), float(match.group(2))
-    except OSError as error:
-        raise ReadError(str(error))
-    raise ReadError(f"{path}: no bump pitch and pad in its header")
-
-
 def die_size(path):
     with open(path) as handle:
         for line in handle:
@@ -90,7 +77,7 @@ def main():
         supply = supply_volts(f"{args.tile_ir}/VDD.log")
         tiles = placements(f"{args.flat}/placements.tsv")
         width, height = die_size(f"{args.flat}/flat.def")
-        pitch, pad = bump_grid(args.bumps)
+        pitch, pad = read_grid(args.bumps)
         flat, local, lumped = {}, {}, {}
         for rail in args.rails:
             print(f"reading {args.flat}/{rail}.voltage.csv")
@@ -100,17 +87,11 @@ def main():
             if args.top_ir:
                 print(f"reading {args.top_ir}/{rail}.voltage.csv")
                 lumped[rail] = drops(f"{args.top_ir}/{rail}.voltage.csv", rail, supply)
-    except (ReadError, OSError) as error:
+    except (ReadError, OSError, ValueError) as error:
         print(f"FAIL ir placements: cannot run, {error}")
         return 2
 
-    # Lay out the bump array as the grid stage does, VDD where column and row add up even
-    columns = bump_array(width, pitch, pad)
-    rows = bump_array(height, pitch, pad)
-    bumps = {"VDD": [], "VSS": []}
-    for column, x in enumerate(columns):
-        for row, y in enumerate(rows):
-            bumps["VDD" if (column + row) % 2 == 0 else "VSS"].append((x, y))
+    bumps = bump_sites(width, height, pitch, pad)
 
     limit = supply * args.limit_pct / 100.0
     print(f"supply {supply:.3f} V, limit {args.limit_pct}% = {limit * 1000:.1f} mV at {args.power_scale} times "
