@@ -99,15 +99,48 @@ handoff: hdu_tile-gds hdu_top-gds
 	for corner in SS TT FF; do cp build/signoff/hdu_tile/parasitics/$$corner.spef $(HANDOFF)/tile/hdu_tile_$$corner.spef; done
 	@echo "handoff: views in $(HANDOFF)"
 
-# IR maps per rail at the power-virus load, drawn from the sign-off runs into doc/images
+# IR maps per rail at the power-virus load, before and after the top's hot-spot repair
+# The layout without the repair is built from the same scripts with HOTSPOT_REPAIR=0
+# in a folder of its own. Each pair of maps is drawn on one colour scale.
 IR_MAP_WIDTH_hdu_tile = 300
 IR_MAP_WIDTH_hdu_top = 600
+IR_MAP_WIDTH_placement = 300
+NOREPAIR = build/hdu_top_norepair
+IR_RUN_REPAIR = $(SIGNOFF_OUT)/ir_repair
+IR_RUN_NOREPAIR = $(SIGNOFF_OUT)/ir_norepair
+IR_FLAT_REPAIR = build/ir_flat/repair
+IR_FLAT_NOREPAIR = build/ir_flat/norepair
 
-.PHONY: ir-maps
-ir-maps:
-	for level in hdu_tile hdu_top; do \
-	  for rail in VDD VSS; do \
-	    $(PYTHON) scripts/ir_map.py build/signoff/$$level/ir/$$rail.voltage.csv doc/images/$${level}_ir_$$rail.png \
-	      --rail $$rail --width $$(if [ $$level = hdu_tile ]; then echo $(IR_MAP_WIDTH_hdu_tile); else echo $(IR_MAP_WIDTH_hdu_top); fi) --bin 6 || exit 1; \
+.PHONY: ir-runs ir-maps
+ir-runs: build-dir
+	$(MAKE) --no-print-directory hdu_top-gds hdu_top-bumps
+	$(MAKE) --no-print-directory hdu_top-gds B=$(NOREPAIR) HOTSPOT_REPAIR=0
+	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir --out $(IR_RUN_REPAIR)
+	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir -D layout=$(NOREPAIR) --out $(IR_RUN_NOREPAIR)
+	$(MAKE) --no-print-directory own-ir-flat TOP_RUN=$(IR_RUN_REPAIR) IR_FLAT_OUT=$(IR_FLAT_REPAIR) \
+	  | tee $(IR_FLAT_REPAIR).log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory own-ir-flat TOP_RUN=$(IR_RUN_NOREPAIR) IR_FLAT_OUT=$(IR_FLAT_NOREPAIR) \
+	  | tee $(IR_FLAT_NOREPAIR).log; test $${PIPESTATUS[0]} -ne 2
+
+# The worst placement is taken from the layout without the repair
+ir-maps: ir-runs
+	for rail in VDD VSS; do \
+	  $(PYTHON) scripts/ir_map.py $(TILE_RUN)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$$rail.png \
+	    --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	  for run in repair norepair; do \
+	    other=$$(if [ $$run = repair ]; then echo norepair; else echo repair; fi); \
+	    $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir_$$run/ir/$$rail.voltage.csv doc/images/hdu_top_ir_$${rail}_$$run.png \
+	      --shared $(SIGNOFF_OUT)/ir_$$other/ir/$$rail.voltage.csv \
+	      --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 || exit 1; \
+	  done; \
+	done
+	worst=$$(sed -n 's/^[A-Z]* ir placements: worst \(u_tile[0-9]*\) .*/\1/p' $(IR_FLAT_NOREPAIR).log); \
+	test -n "$$worst" || { echo "ir-maps: no worst placement in $(IR_FLAT_NOREPAIR).log"; exit 1; }; \
+	for rail in VDD VSS; do \
+	  for run in repair norepair; do \
+	    other=$$(if [ $$run = repair ]; then echo norepair; else echo repair; fi); \
+	    $(PYTHON) scripts/ir_map.py build/ir_flat/$$run/$$rail.voltage.csv doc/images/hdu_top_ir_placement_$${rail}_$$run.png \
+	      --prefix $$worst/ --shared build/ir_flat/$$other/$$rail.voltage.csv \
+	      --rail $$rail --width $(IR_MAP_WIDTH_placement) --bin 6 || exit 1; \
 	  done; \
 	done

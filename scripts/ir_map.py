@@ -8,11 +8,13 @@ import sys
 import zlib
 
 
-def read_points(path, rail, supply):
+def read_points(path, rail, supply, prefix=""):
     points = []
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
         for row in reader:
+            if not row.get("Instance", "").startswith(prefix):
+                continue
             try:
                 x = float(row["X location"])
                 y = float(row["Y location"])
@@ -22,7 +24,7 @@ def read_points(path, rail, supply):
             drop = supply - volts if rail == "VDD" else volts
             points.append((x, y, drop))
     if not points:
-        raise SystemExit(f"ir_map: {path} holds no points")
+        raise SystemExit(f"ir_map: {path} holds no points{' of ' + prefix if prefix else ''}")
     return points
 
 
@@ -60,11 +62,14 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7, help="supply in volts")
     parser.add_argument("--width", type=int, default=400, help="picture width in pixels")
     parser.add_argument("--scale-mv", type=float, default=0.0, help="drop at full red; 0 takes the worst")
+    parser.add_argument("--shared", nargs="+", default=[], metavar="CSV",
+                        help="other voltage tables of the rail to be compared on the same scale: red at the worst of all")
+    parser.add_argument("--prefix", default="", help="only instances whose names start with this, such as u_tile3/")
     parser.add_argument("--bin", type=int, default=4, help="pixels a side of one bin")
     arguments = parser.parse_args()
 
     # Bin the worst drop of each pixel
-    points = read_points(arguments.voltages, arguments.rail, arguments.supply)
+    points = read_points(arguments.voltages, arguments.rail, arguments.supply, arguments.prefix)
     x_low = min(p[0] for p in points)
     x_high = max(p[0] for p in points)
     y_low = min(p[1] for p in points)
@@ -82,7 +87,9 @@ def main():
 
     # Colour against the scale, empty pixels dark
     worst = max(p[2] for p in points)
-    scale = arguments.scale_mv / 1000.0 if arguments.scale_mv > 0 else worst
+    shared = [max(p[2] for p in read_points(path, arguments.rail, arguments.supply, arguments.prefix))
+              for path in arguments.shared]
+    scale = arguments.scale_mv / 1000.0 if arguments.scale_mv > 0 else max([worst] + shared)
     pixels = []
     for row in grid:
         line = []

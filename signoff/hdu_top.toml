@@ -2,10 +2,14 @@
 include = ["signoff/hdu_top.limits.toml", "signoff/hdu_top_bumps.toml"]
 design = "design.json"
 
+# Layout folder; -D layout=build/hdu_top_norepair judges the layout built without the hot-spot repair
+[vars]
+layout = "build/hdu_top"
+
 [files]
 synth = "build/hdu_top/synth.v"
-def = "build/hdu_top/final.def"
-gds = "build/hdu_top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "hdu_tile"
