@@ -638,6 +638,52 @@ VDD and VSS. Hot spots under clustered clock buffers are cleared by
 spreading those buffers and adding straps and vias, and the IR maps are kept
 from before and after the repair.
 
+The sign-off analysis of the top takes each tile as one load at its centre,
+so it cannot show how a placement lines up with the bumps. The placements
+are therefore judged by a flat analysis (``make own-ir-flat``). It builds one
+supply network of the top and the eight tiles with the tiles' own grids and
+cells, feeds it at the bump points alone and gives every cell its power from
+the virus runs of both levels. M8 and M9 take M7's sheet resistance, as in
+the sign-off analysis, because the kit gives them none. At each placement the
+drop of a tile cell is split into the tile's own drop, from the tile's
+analysis with ideal M6 pins, and the rest, which is the drop at the tile's
+pins. The worst cell of each placement and rail, scaled by 1.25, must stay
+within 3%.
+
+Hot-spot repair
+~~~~~~~~~~~~~~~
+
+The worst drop of the top lies over the east band, beyond the last bump
+column, and the tiles draw most of the current through their M6 pins. After
+the clock tree is built, the flow adds one M7 strap in each gap of the mesh's
+M7 and one M8 strap in each gap of its M8, over each tile and over the east
+band. The added straps take the net of the strap below or to the west of the
+gap, so that each net's straps there are doubled, and they are joined by vias
+to the tiles' M6 pins, the strip's M6 and the M7, M8 and M9 straps of their
+net.
+
+.. list-table:: Added straps
+   :header-rows: 1
+
+   * - Layer
+     - Mesh strap and gap
+     - Added strap
+     - Spacing each side
+   * - M7
+     - 0.544 um, 4.856 um
+     - 0.544 um
+     - 2.156 um
+   * - M8
+     - 1.6 um, 3.4 um
+     - 3.4 - 2 x 1.0 = 1.4 um
+     - 1.0 um, the wide-metal spacing beside a 1.6 um strap
+
+The M7-M8 and M8-M9 vias on a 1.4 um strap have 18 and 12 rows of cuts in
+place of 21 and 14. Clock buffers that have more than four others within
+3 um, which are mainly the balance delays and the first buffers of the
+taps, get 8 sites (0.432 um) of padding on each side before legalization.
+``HOTSPOT_REPAIR=0`` builds the top without the repair from the same scripts.
+
 Threshold voltages
 ------------------
 
