@@ -122,6 +122,19 @@ ir-runs: build-dir
 	$(MAKE) --no-print-directory own-ir-flat TOP_RUN=$(IR_RUN_NOREPAIR) IR_FLAT_OUT=$(IR_FLAT_NOREPAIR) \
 	  | tee $(IR_FLAT_NOREPAIR).log; test $${PIPESTATUS[0]} -ne 2
 
+# Hot-spot reports of both layouts, from the sign-off tables and the flat ones
+.PHONY: ir-hotspots
+ir-hotspots:
+	for run in repair norepair; do \
+	  $(PYTHON) scripts/ir_hotspots.py --voltages $(SIGNOFF_OUT)/ir_$$run/ir --def $(SIGNOFF_OUT)/ir_$$run/layout/final.def \
+	    --power $(SIGNOFF_OUT)/ir_$$run/power/instances.tsv --bumps signoff/hdu_top_bumps.toml \
+	    > build/ir_flat/hotspots_top_$$run.txt || exit 1; \
+	  $(PYTHON) scripts/ir_hotspots.py --voltages build/ir_flat/$$run --def build/ir_flat/$$run/flat.def \
+	    --power build/ir_flat/$$run/power.tsv --bumps signoff/hdu_top_bumps.toml \
+	    > build/ir_flat/hotspots_flat_$$run.txt || exit 1; \
+	  echo "ir-hotspots: build/ir_flat/hotspots_top_$$run.txt, build/ir_flat/hotspots_flat_$$run.txt"; \
+	done
+
 # The worst placement is taken from the layout without the repair
 ir-maps: ir-runs
 	for rail in VDD VSS; do \

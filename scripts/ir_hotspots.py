@@ -138,7 +138,7 @@ def main():
     parser.add_argument("--bin", type=float, default=10.0, help="bin side in um")
     parser.add_argument("--share", type=float, default=0.9, help="share of the worst drop that counts as hot")
     parser.add_argument("--regions", type=int, default=3)
-    parser.add_argument("--skip", default="hdu_tile", help="master left out of the cell classes")
+    parser.add_argument("--skip", default="hdu_tile", help="macro whose instances are left out")
     args = parser.parse_args()
 
     try:
@@ -159,9 +159,15 @@ def main():
         return 2
 
     for rail, drops in rails.items():
+        # Leave out the nodes at which the top's analysis lumps a tile's current
+        lumped = {name: drops.pop(name) for name in list(drops) if masters.get(name) == args.skip}
         groups, bins, worst = regions(drops, args.bin, args.share)
         print(f"\n{rail}: worst drop {worst * 1000:.2f} mV ({100 * worst / args.supply:.2f}%), "
               f"{len(groups)} regions within {100 * args.share:.0f}% of it, {args.bin:g} um bins")
+        if lumped:
+            name = max(lumped, key=lambda name: lumped[name][0])
+            print(f"  {len(lumped)} {args.skip} instances are single nodes, left out; the worst is {name} at "
+                  f"{lumped[name][0] * 1000:.2f} mV ({lumped[name][1]:.1f} {lumped[name][2]:.1f})")
         rail_straps = straps(design["wires"][rail], units)
         bumps = sites[rail]
         for number, group in enumerate(groups[: args.regions], start=1):
