@@ -106,54 +106,59 @@ IR_MAP_WIDTH_hdu_tile = 300
 IR_MAP_WIDTH_hdu_top = 600
 IR_MAP_WIDTH_placement = 300
 NOREPAIR = build/hdu_top_norepair
-IR_RUN_REPAIR = $(SIGNOFF_OUT)/ir_repair
-IR_RUN_NOREPAIR = $(SIGNOFF_OUT)/ir_norepair
-IR_FLAT_REPAIR = build/ir_flat/repair
-IR_FLAT_NOREPAIR = build/ir_flat/norepair
+IR_RUN_repair ?= $(SIGNOFF_OUT)/ir_repair
+IR_RUN_norepair ?= $(SIGNOFF_OUT)/ir_norepair
+IR_FLAT = build/ir_flat
 
-.PHONY: ir-runs ir-maps
+.PHONY: ir-runs ir-flat ir-hotspots ir-draw ir-maps
+ir-maps: ir-runs
+	$(MAKE) --no-print-directory ir-draw
+
+# Both layouts, with power and IR on each
 ir-runs: build-dir
 	$(MAKE) --no-print-directory hdu_top-gds hdu_top-bumps
 	$(MAKE) --no-print-directory hdu_top-gds B=$(NOREPAIR) HOTSPOT_REPAIR=0
-	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir --out $(IR_RUN_REPAIR)
-	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir -D layout=$(NOREPAIR) --out $(IR_RUN_NOREPAIR)
-	$(MAKE) --no-print-directory own-ir-flat TOP_RUN=$(IR_RUN_REPAIR) IR_FLAT_OUT=$(IR_FLAT_REPAIR) \
-	  | tee $(IR_FLAT_REPAIR).log; test $${PIPESTATUS[0]} -eq 0
-	$(MAKE) --no-print-directory own-ir-flat TOP_RUN=$(IR_RUN_NOREPAIR) IR_FLAT_OUT=$(IR_FLAT_NOREPAIR) \
-	  | tee $(IR_FLAT_NOREPAIR).log; test $${PIPESTATUS[0]} -ne 2
+	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir --out $(IR_RUN_repair)
+	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir -D layout=$(NOREPAIR) --out $(IR_RUN_norepair)
+
+# Each layout with its own run and the other's, for the shared colour scale
+IR_PAIRS = "repair $(IR_RUN_repair) $(IR_RUN_norepair) norepair" "norepair $(IR_RUN_norepair) $(IR_RUN_repair) repair"
+
+# Flat analysis of both; a placement over the limit still gets its maps
+ir-flat:
+	@mkdir -p $(IR_FLAT)
+	@for pair in $(IR_PAIRS); do set -- $$pair; \
+	  $(MAKE) --no-print-directory own-ir-flat TOP_RUN=$$2 IR_FLAT_OUT=$(IR_FLAT)/$$1 > $(IR_FLAT)/$$1.log 2>&1; \
+	  status=$$?; grep '^[A-Z]* ir placements' $(IR_FLAT)/$$1.log; \
+	  test $$status -ne 2 || { tail -5 $(IR_FLAT)/$$1.log; exit 1; }; \
+	done
 
 # Hot-spot reports of both layouts, from the sign-off tables and the flat ones
-.PHONY: ir-hotspots
-ir-hotspots:
-	for run in repair norepair; do \
-	  $(PYTHON) scripts/ir_hotspots.py --voltages $(SIGNOFF_OUT)/ir_$$run/ir --def $(SIGNOFF_OUT)/ir_$$run/layout/final.def \
-	    --power $(SIGNOFF_OUT)/ir_$$run/power/instances.tsv --bumps signoff/hdu_top_bumps.toml \
-	    > build/ir_flat/hotspots_top_$$run.txt || exit 1; \
-	  $(PYTHON) scripts/ir_hotspots.py --voltages build/ir_flat/$$run --def build/ir_flat/$$run/flat.def \
-	    --power build/ir_flat/$$run/power.tsv --bumps signoff/hdu_top_bumps.toml \
-	    > build/ir_flat/hotspots_flat_$$run.txt || exit 1; \
-	  echo "ir-hotspots: build/ir_flat/hotspots_top_$$run.txt, build/ir_flat/hotspots_flat_$$run.txt"; \
+ir-hotspots: ir-flat
+	@for pair in $(IR_PAIRS); do set -- $$pair; \
+	  $(PYTHON) scripts/ir_hotspots.py --voltages $$2/ir --def $$2/layout/final.def --power $$2/power/instances.tsv \
+	    --bumps signoff/hdu_top_bumps.toml > $(IR_FLAT)/hotspots_top_$$1.txt || exit 1; \
+	  $(PYTHON) scripts/ir_hotspots.py --voltages $(IR_FLAT)/$$1 --def $(IR_FLAT)/$$1/flat.def --power $(IR_FLAT)/$$1/power.tsv \
+	    --bumps signoff/hdu_top_bumps.toml > $(IR_FLAT)/hotspots_flat_$$1.txt || exit 1; \
+	  echo "ir-hotspots: $(IR_FLAT)/hotspots_top_$$1.txt, $(IR_FLAT)/hotspots_flat_$$1.txt"; \
 	done
 
 # The worst placement is taken from the layout without the repair
-ir-maps: ir-runs
-	for rail in VDD VSS; do \
+ir-draw: ir-hotspots
+	@for rail in VDD VSS; do \
 	  $(PYTHON) scripts/ir_map.py $(TILE_RUN)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$$rail.png \
 	    --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
-	  for run in repair norepair; do \
-	    other=$$(if [ $$run = repair ]; then echo norepair; else echo repair; fi); \
-	    $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir_$$run/ir/$$rail.voltage.csv doc/images/hdu_top_ir_$${rail}_$$run.png \
-	      --shared $(SIGNOFF_OUT)/ir_$$other/ir/$$rail.voltage.csv \
-	      --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 || exit 1; \
+	  for pair in $(IR_PAIRS); do set -- $$pair; \
+	    $(PYTHON) scripts/ir_map.py $$2/ir/$$rail.voltage.csv doc/images/hdu_top_ir_$${rail}_$$1.png \
+	      --shared $$3/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 || exit 1; \
 	  done; \
 	done
-	worst=$$(sed -n 's/^[A-Z]* ir placements: worst \(u_tile[0-9]*\) .*/\1/p' $(IR_FLAT_NOREPAIR).log); \
-	test -n "$$worst" || { echo "ir-maps: no worst placement in $(IR_FLAT_NOREPAIR).log"; exit 1; }; \
+	@worst=$$(sed -n 's/^[A-Z]* ir placements: worst \(u_tile[0-9]*\) .*/\1/p' $(IR_FLAT)/norepair.log); \
+	test -n "$$worst" || { echo "ir-draw: no worst placement in $(IR_FLAT)/norepair.log"; exit 1; }; \
 	for rail in VDD VSS; do \
-	  for run in repair norepair; do \
-	    other=$$(if [ $$run = repair ]; then echo norepair; else echo repair; fi); \
-	    $(PYTHON) scripts/ir_map.py build/ir_flat/$$run/$$rail.voltage.csv doc/images/hdu_top_ir_placement_$${rail}_$$run.png \
-	      --prefix $$worst/ --shared build/ir_flat/$$other/$$rail.voltage.csv \
+	  for pair in $(IR_PAIRS); do set -- $$pair; \
+	    $(PYTHON) scripts/ir_map.py $(IR_FLAT)/$$1/$$rail.voltage.csv doc/images/hdu_top_ir_placement_$${rail}_$$1.png \
+	      --prefix $$worst/ --shared $(IR_FLAT)/$$4/$$rail.voltage.csv \
 	      --rail $$rail --width $(IR_MAP_WIDTH_placement) --bin 6 || exit 1; \
 	  done; \
 	done
