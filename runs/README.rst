@@ -109,3 +109,23 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r09_top_signoff.rst``
+   * - R10
+     - top
+     - routed on the current RTL without the hot-spot repair; power, IR, slack
+     - -37.9 (``axil_aresetn``)
+     - -37.9
+     - -40.8 (SS)
+     - 0
+     - 0
+     - 91,186
+     - ``r10_top_ir_repair.rst``
+   * - R11
+     - top
+     - routed with the hot-spot repair; power, IR, slack
+     - -35.7 (``axil_aresetn``)
+     - -35.7
+     - -39.8 (SS)
+     - 0
+     - 0
+     - 91,186
+     - ``r10_top_ir_repair.rst``
