@@ -155,6 +155,7 @@ proc add_via {pair net x y via} {
   return 1
 }
 
+# Keep the repair's shapes in wires of their own
 set repair_wires [dict create]
 foreach net $nets {
   dict set repair_wires $net [odb::dbSWire_create [$block findNet $net] ROUTED]
