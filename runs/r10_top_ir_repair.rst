@@ -4,7 +4,8 @@ Top IR hot spots and their repair
 Two layouts of the top were built from the current RTL with the committed
 flow: R10 without the hot-spot repair (``HOTSPOT_REPAIR=0``, in
 ``build/hdu_top_norepair``) and R11 with it (the default, in
-``build/hdu_top``). Both have 0 router markers. Each was run through the
+``build/hdu_top``). R10 was first built before the repair existed. A rebuild
+with ``HOTSPOT_REPAIR=0`` gave the same DEF. Both have 0 router markers. Each was run through the
 sign-off command's ``power``, ``ir`` and ``slack`` checks at the power-virus
 workload, then through ``make own-ir-flat``, ``make own-clock-tree`` and
 ``make ir-draw``. The tile is the signed-off tile of R8.
@@ -23,8 +24,8 @@ The top's voltage table has one row per tile and rail, on M1 at the tile's
 centre (``u_tile5,VSS,M1,137.367,45.633``). The whole 12.77 mW of a tile
 enters the top's network at that one node, so the top's figure for a tile is
 neither the drop at its M6 pins nor where its current goes. On R10 the node
-of ``u_tile5`` drops 12.07 mV on VSS, while the worst drop at that tile's
-pins in the flat analysis is 5.87 mV. The per-placement sum of
+of ``u_tile5`` drops 12.07 mV on VSS, about twice the worst drop at that
+tile's pins in the flat analysis (5.87 mV). The per-placement sum of
 ``make own-ir`` adds the tile's own worst drop to that node. It therefore
 cannot see how each placement lines up with the bumps, and it ranks the
 placements differently from the flat analysis: ``u_tile5`` VSS is its worst
