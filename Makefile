@@ -101,16 +101,67 @@ handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
 	@echo "handoff: views in $(HANDOFF)"
 	@cat $(HANDOFF)/SHA256SUMS
 
-# IR maps per rail at the power-virus load, drawn from the sign-off runs into doc/images
+# IR maps per rail at the power-virus load, before and after the top's hot-spot repair
+# The layout without the repair is built from the same scripts with HOTSPOT_REPAIR=0
+# in a folder of its own. Each pair of maps is drawn on one colour scale.
 IR_MAP_WIDTH_hdu_tile = 300
 IR_MAP_WIDTH_hdu_top = 600
+IR_MAP_WIDTH_placement = 300
+NOREPAIR = build/hdu_top_norepair
+IR_RUN_repair ?= $(SIGNOFF_OUT)/ir_repair
+IR_RUN_norepair ?= $(SIGNOFF_OUT)/ir_norepair
+IR_FLAT = build/ir_flat
 
-.PHONY: ir-maps
-ir-maps:
-	for level in hdu_tile hdu_top; do \
-	  for rail in VDD VSS; do \
-	    $(PYTHON) scripts/ir_map.py build/signoff/$$level/ir/$$rail.voltage.csv doc/images/$${level}_ir_$$rail.png \
-	      --rail $$rail --width $$(if [ $$level = hdu_tile ]; then echo $(IR_MAP_WIDTH_hdu_tile); else echo $(IR_MAP_WIDTH_hdu_top); fi) --bin 6 || exit 1; \
+.PHONY: ir-runs ir-flat ir-hotspots ir-draw ir-maps
+ir-maps: ir-runs
+	$(MAKE) --no-print-directory ir-draw
+
+# Both layouts, with power and IR on each
+ir-runs: build-dir
+	$(MAKE) --no-print-directory hdu_top-gds hdu_top-bumps
+	$(MAKE) --no-print-directory hdu_top-gds B=$(NOREPAIR) HOTSPOT_REPAIR=0
+	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir --out $(IR_RUN_repair)
+	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir -D layout=$(NOREPAIR) --out $(IR_RUN_norepair)
+
+# Each layout with its own run and the other's, for the shared colour scale
+IR_PAIRS = "repair $(IR_RUN_repair) $(IR_RUN_norepair) norepair" "norepair $(IR_RUN_norepair) $(IR_RUN_repair) repair"
+
+# Flat analysis of both; a placement over the limit still gets its maps
+ir-flat:
+	@mkdir -p $(IR_FLAT)
+	@for pair in $(IR_PAIRS); do set -- $$pair; \
+	  $(MAKE) --no-print-directory own-ir-flat TOP_RUN=$$2 IR_FLAT_OUT=$(IR_FLAT)/$$1 > $(IR_FLAT)/$$1.log 2>&1; \
+	  status=$$?; grep '^[A-Z]* ir placements' $(IR_FLAT)/$$1.log; \
+	  test $$status -ne 2 || { tail -5 $(IR_FLAT)/$$1.log; exit 1; }; \
+	done
+
+# Hot-spot reports of both layouts, from the sign-off tables and the flat ones
+ir-hotspots: ir-flat
+	@for pair in $(IR_PAIRS); do set -- $$pair; \
+	  $(PYTHON) scripts/ir_hotspots.py --voltages $$2/ir --def $$2/layout/final.def --power $$2/power/instances.tsv \
+	    --bumps signoff/hdu_top_bumps.toml > $(IR_FLAT)/hotspots_top_$$1.txt || exit 1; \
+	  $(PYTHON) scripts/ir_hotspots.py --voltages $(IR_FLAT)/$$1 --def $(IR_FLAT)/$$1/flat.def --power $(IR_FLAT)/$$1/power.tsv \
+	    --bumps signoff/hdu_top_bumps.toml > $(IR_FLAT)/hotspots_flat_$$1.txt || exit 1; \
+	  echo "ir-hotspots: $(IR_FLAT)/hotspots_top_$$1.txt, $(IR_FLAT)/hotspots_flat_$$1.txt"; \
+	done
+
+# The worst placement is taken from the layout without the repair
+ir-draw: ir-hotspots
+	@for rail in VDD VSS; do \
+	  $(PYTHON) scripts/ir_map.py $(TILE_RUN)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$$rail.png \
+	    --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	  for pair in $(IR_PAIRS); do set -- $$pair; \
+	    $(PYTHON) scripts/ir_map.py $$2/ir/$$rail.voltage.csv doc/images/hdu_top_ir_$${rail}_$$1.png \
+	      --shared $$3/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 || exit 1; \
+	  done; \
+	done
+	@worst=$$(sed -n 's/^[A-Z]* ir placements: worst \(u_tile[0-9]*\) .*/\1/p' $(IR_FLAT)/norepair.log); \
+	test -n "$$worst" || { echo "ir-draw: no worst placement in $(IR_FLAT)/norepair.log"; exit 1; }; \
+	for rail in VDD VSS; do \
+	  for pair in $(IR_PAIRS); do set -- $$pair; \
+	    $(PYTHON) scripts/ir_map.py $(IR_FLAT)/$$1/$$rail.voltage.csv doc/images/hdu_top_ir_placement_$${rail}_$$1.png \
+	      --prefix $$worst/ --shared $(IR_FLAT)/$$4/$$rail.voltage.csv \
+	      --rail $$rail --width $(IR_MAP_WIDTH_placement) --bin 6 || exit 1; \
 	  done; \
 	done
 
@@ -129,8 +180,8 @@ ir-maps-repair:
 # The pad is the chain of hold buffers behind the ports whose -min delay carries the tile's hold margin.
 HOLD_PAD_PORTS = core_* rst_n return_* config_* table_* issue_* event_* held_slots*
 
-.PHONY: ir-hotspots
-ir-hotspots:
-	@test -n "$(RUN)" || { echo "ir-hotspots: set RUN to a sign-off run of the tile with power and ir"; exit 2; }
-	$(PYTHON) scripts/ir_hotspots.py $(RUN) $(RUN)/layout/final.def --netlist $(RUN)/layout/final.v \
+.PHONY: ir-hotspots-tile
+ir-hotspots-tile:
+	@test -n "$(RUN)" || { echo "ir-hotspots-tile: set RUN to a sign-off run of the tile with power and ir"; exit 2; }
+	$(PYTHON) scripts/ir_hotspots_tile.py $(RUN) $(RUN)/layout/final.def --netlist $(RUN)/layout/final.v \
 	  --pad-ports $(foreach pattern,$(HOLD_PAD_PORTS),'$(pattern)') --output $(RUN)/hotspots.txt

@@ -9,7 +9,7 @@ repairs it in the clock tree stage of the flow.
 Cause
 -----
 
-``make ir-hotspots RUN=...`` (``scripts/ir_hotspots.py``) bins the drop of
+``make ir-hotspots-tile RUN=...`` (``scripts/ir_hotspots_tile.py``) bins the drop of
 each instance pin into 2.7 um windows and counts the cells under the worst
 windows by class, with their power from the power check's table. On the R8
 layout the eight worst windows of each rail were:

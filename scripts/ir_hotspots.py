@@ -1,333 +1,222 @@
 #!/usr/bin/env python3
-"""Hot spots of a sign-off IR run"""
+"""Regions of worst static drop and the cells, bumps and straps under them."""
 
 import argparse
 import csv
-import fnmatch
+import math
+import os
 import re
 import sys
 from collections import defaultdict
 
-CLASSES = ["clock buffer", "clock gate", "register", "hold pad", "hold buffer", "port buffer",
-           "repair buffer", "logic", "tap and fill"]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from bumps import bump_sites, read_grid  # noqa: E402
+from ir_flat import ReadError, plain, read_def  # noqa: E402
+
+CLASSES = [
+    ("clock tree", r"^(clkbuf_|clock_|clk)"),
+    ("hold buffers", r"^hold\d"),
+    ("slew and load buffers", r"^(load_slew|wire|max_cap|max_length)\d"),
+    ("timing repair buffers", r"^(rebuffer|split|remap)\d"),
+    ("port buffers", r"^(input|output)\d"),
+    ("FIFO", r"^g_port\["),
+    ("column registers", r"^g_column\["),
+    ("return lanes", r"^g_return\["),
+    ("register file", r"^u_register_file\."),
+    ("allocator", r"^u_allocator\."),
+    ("event counters", r"^u_event_counters\."),
+    ("reset and divider", r"^u_(reset_control|clock_divider)\."),
+]
+PHYSICAL = r"^(FILLER|DECAP|TAPCELL)"
 
 
-class ReadError(Exception):
-    pass
-
-
-def cell_class(instance, cell, pad=frozenset()):
-    if instance in pad:
-        return "hold pad"
-    if re.match(r"(FILLER|DECAP|TAPCELL)", cell):
-        return "tap and fill"
-    if instance.startswith("clkbuf") or instance.startswith("clkload"):
-        return "clock buffer"
-    if cell.startswith("ICG"):
-        return "clock gate"
-    if re.match(r"(SDF|DFF|DHL|DLL)", cell):
-        return "register"
-    if re.match(r"hold\d", instance):
-        return "hold buffer"
-    if re.match(r"(input|output)\d", instance):
-        return "port buffer"
-    if re.match(r"(rebuffer|split|max_length|wire|remap)\d", instance):
-        return "repair buffer"
-    return "logic"
-
-
-def read_pad(path, patterns):
-    """Hold buffers on the buffer chains of the padded ports of a netlist."""
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        raise ReadError(str(error))
-    header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
-    if not header:
-        raise ReadError(f"{path}: no module header")
-    ports = [name.strip() for name in header.group(1).split(",")]
-    padded = {name for name in ports if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
-    if not padded:
-        raise ReadError(f"{path}: no port matches {' '.join(patterns)}")
-
-    # Connect each net to the buffers on it
-    buffers = defaultdict(list)
-    cells = {}
-    for match in re.finditer(r"^\s*(BUF\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
-        cell, name, body = match.groups()
-        nets = [net.strip() for net in re.findall(r"\.\w+\(([^)]*)\)", body)]
-        cells[name.replace("\\", "")] = nets
-        for net in nets:
-            buffers[net].append(name.replace("\\", ""))
-    if not cells:
-        raise ReadError(f"{path}: no buffers")
-
-    # Walk the chains from each padded port
-    pad = set()
-    seen = set()
-    todo = [net for net in buffers if net.split("[")[0] in padded]
-    while todo:
-        net = todo.pop()
-        for name in buffers[net]:
-            if name in seen:
-                continue
-            seen.add(name)
-            if re.match(r"hold\d", name):
-                pad.add(name)
-            todo.extend(other for other in cells[name] if other != net)
-    return pad
-
-
-def read_rows(path, header_start):
-    try:
-        handle = open(path, newline="")
-    except OSError as error:
-        raise ReadError(str(error))
-    with handle:
-        reader = csv.reader(handle, delimiter="\t" if path.endswith(".tsv") else ",")
-        header = next(reader, None)
-        if not header or header[0] != header_start:
-            raise ReadError(f"{path}: unexpected header {header}")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != len(header):
-                raise ReadError(f"{path}:{number}: unparsed row {row}")
-            yield number, row
-
-
-def read_power(path):
-    """Instance -> (cell, watts) from the power check's table."""
-    power = {}
-    for number, row in read_rows(path, "instance"):
-        try:
-            power[row[0]] = (row[1], float(row[5]))
-        except ValueError:
-            raise ReadError(f"{path}:{number}: unparsed power {row[5]!r}")
-    if not power:
-        raise ReadError(f"{path}: no instances")
-    return power
+def classify(name, master):
+    """Class of a cell; a tile's cells are classed as the tile's own."""
+    prefix = ""
+    if "/" in name:
+        tile, name = name.split("/", 1)
+        prefix = "tile "
+    if re.match(PHYSICAL, master):
+        return prefix + "fill, decap and taps"
+    if master.startswith("ICG"):
+        return prefix + "clock tree"
+    for label, pattern in CLASSES:
+        if re.match(pattern, name):
+            kind = "registers" if re.match(r"^(SDF|DFF)", master) else "logic"
+            if label in ("FIFO", "column registers", "return lanes"):
+                return f"{prefix}{label} {kind}"
+            return prefix + label
+    if re.match(r"^(SDF|DFF)", master):
+        return prefix + "other registers"
+    return prefix + "other logic"
 
 
 def read_drops(path, rail, supply):
-    """Instance -> (x, y, drop in V), the worst pin of each instance."""
     drops = {}
-    for number, row in read_rows(path, "Instance"):
-        try:
-            x, y, volts = float(row[3]), float(row[4]), float(row[5])
-        except ValueError:
-            raise ReadError(f"{path}:{number}: unparsed row {row}")
-        drop = supply - volts if rail == "VDD" else volts
-        name = row[0].replace("\\", "")
-        if name not in drops or drop > drops[name][2]:
-            drops[name] = (x, y, drop)
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        for row in reader:
+            try:
+                volts = float(row["Voltage"])
+                x = float(row["X location"])
+                y = float(row["Y location"])
+            except (KeyError, ValueError):
+                raise ReadError(f"{path}: unparsed row {row}")
+            drop = supply - volts if rail == "VDD" else volts
+            name = plain(row["Instance"])
+            if name not in drops or drop > drops[name][0]:
+                drops[name] = (drop, x, y)
     if not drops:
         raise ReadError(f"{path}: no pins")
     return drops
 
 
-def read_straps(path, rail):
-    """Supply stripes of one net from a DEF: {layer: [(x1, y1, x2, y2, width)]} in um."""
-    straps = defaultdict(list)
-    scale = None
-    in_nets = False
-    net = None
-    with open(path) as handle:
-        for line in handle:
-            if scale is None:
-                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if match:
-                    scale = float(match.group(1))
+def read_power(path):
+    power = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        for row in reader:
+            if row and row[0] == "instance":
                 continue
-            if line.startswith("SPECIALNETS"):
-                in_nets = True
-                continue
-            if line.startswith("END SPECIALNETS"):
-                break
-            if not in_nets:
-                continue
-            match = re.match(r"\s*- (\S+)", line)
-            if match:
-                net = match.group(1)
-                continue
-            if net != rail:
-                continue
-            match = re.search(r"(M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
-            if match:
-                layer, width, x1, y1, x2, y2 = match.groups()
-                x2 = x1 if x2 == "*" else x2
-                y2 = y1 if y2 == "*" else y2
-                straps[layer].append(tuple(float(v) / scale for v in (x1, y1, x2, y2, width)))
-    if scale is None or not straps:
-        raise ReadError(f"{path}: no stripes of {rail}")
-    return straps
+            try:
+                power[plain(row[0])] = float(row[-1])
+            except (IndexError, ValueError):
+                raise ReadError(f"{path}: unparsed row {row}")
+    return power
 
 
-def read_pins(path, rail):
-    """Pin shapes of one supply net from a DEF: {layer: [(x1, y1, x2, y2, width)]} in um."""
-    pins = defaultdict(list)
-    scale = None
-    inside = False
-    shapes = []
-    with open(path) as handle:
-        for line in handle:
-            if scale is None:
-                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if match:
-                    scale = float(match.group(1))
-                continue
-            if line.startswith("END PINS"):
-                break
-            match = re.match(r"\s*- (\S+) \+ NET (\S+)", line)
-            if match:
-                inside = match.group(2) == rail
-                shapes = []
-                continue
-            if not inside:
-                continue
-            match = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-            if match:
-                shapes.append((match.group(1), *(float(v) for v in match.groups()[1:])))
-                continue
-            match = re.search(r"(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", line)
-            if match:
-                x, y = (float(v) for v in match.groups())
-                for layer, x1, y1, x2, y2 in shapes:
-                    width = min(x2 - x1, y2 - y1)
-                    if x2 - x1 >= y2 - y1:
-                        pins[layer].append(((x + x1) / scale, (y + (y1 + y2) / 2) / scale,
-                                            (x + x2) / scale, (y + (y1 + y2) / 2) / scale, width / scale))
-                    else:
-                        pins[layer].append(((x + (x1 + x2) / 2) / scale, (y + y1) / scale,
-                                            (x + (x1 + x2) / 2) / scale, (y + y2) / scale, width / scale))
-                shapes = []
-    if scale is None or not pins:
-        raise ReadError(f"{path}: no pin shapes of {rail}")
-    return pins
-
-
-def nearest(straps, layer, x, y):
-    """Distance to the nearest stripe of a layer, and its offset across the stripe."""
-    best = None
-    for x1, y1, x2, y2, width in straps.get(layer, []):
-        if y1 == y2 and min(x1, x2) <= x <= max(x1, x2):
-            distance, place = abs(y - y1), y1
-        elif x1 == x2 and min(y1, y2) <= y <= max(y1, y2):
-            distance, place = abs(x - x1), x1
-        else:
+def straps(wires, units):
+    """Straps of one net as (layer, x or y in um, vertical)."""
+    found = []
+    for shape in wires:
+        match = re.match(r"(M\d)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                         r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)", shape)
+        if not match:
             continue
-        if best is None or distance < best[0]:
-            best = (distance, place)
-    return best
+        layer, _, x1, y1, x2, y2 = match.groups()
+        if x2 == "*" or x2 == x1:
+            found.append((layer, int(x1) / units, True, int(y1) / units, (int(y1) if y2 == "*" else int(y2)) / units))
+        else:
+            found.append((layer, int(y1) / units, False, int(x1) / units, int(x2) / units))
+    return found
+
+
+def regions(drops, bin_um, share):
+    """Connected groups of bins whose worst drop is within the share of the rail's worst."""
+    worst = max(drop for drop, _, _ in drops.values())
+    bins = defaultdict(float)
+    for drop, x, y in drops.values():
+        key = (int(x // bin_um), int(y // bin_um))
+        bins[key] = max(bins[key], drop)
+    hot = {key for key, drop in bins.items() if drop >= share * worst}
+    groups = []
+    while hot:
+        stack = [hot.pop()]
+        group = set(stack)
+        while stack:
+            column, row = stack.pop()
+            for step_x in (-1, 0, 1):
+                for step_y in (-1, 0, 1):
+                    neighbour = (column + step_x, row + step_y)
+                    if neighbour in hot:
+                        hot.remove(neighbour)
+                        group.add(neighbour)
+                        stack.append(neighbour)
+        groups.append(group)
+    return sorted(groups, key=lambda group: -max(bins[key] for key in group)), bins, worst
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="folder of a sign-off run with power and ir")
-    parser.add_argument("def_file", metavar="def", help="the layout's DEF, for the straps")
+    parser.add_argument("--voltages", required=True, help="folder with RAIL.voltage.csv")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout DEF, for cells and straps")
+    parser.add_argument("--power", required=True, help="power per instance, tab separated, watts last")
+    parser.add_argument("--bumps", required=True)
+    parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=0.7)
-    parser.add_argument("--window", type=float, default=2.7, help="side of a window in um")
-    parser.add_argument("--regions", type=int, default=8, help="windows to list per rail")
-    parser.add_argument("--share", type=float, default=0.8,
-                        help="a pin is hot at this share of the rail's worst drop")
-    parser.add_argument("--netlist", help="the layout's netlist, to tell the hold pad from other hold buffers")
-    parser.add_argument("--pad-ports", nargs="+", default=[],
-                        help="port patterns whose buffer chains make up the hold pad")
-    parser.add_argument("--output", help="text report to write as well")
-    arguments = parser.parse_args()
-    lines = []
-
-    def say(text=""):
-        print(text)
-        lines.append(text)
+    parser.add_argument("--bin", type=float, default=10.0, help="bin side in um")
+    parser.add_argument("--share", type=float, default=0.9, help="share of the worst drop that counts as hot")
+    parser.add_argument("--regions", type=int, default=3)
+    parser.add_argument("--skip", default="hdu_tile", help="macro whose instances are left out")
+    args = parser.parse_args()
 
     try:
-        power = read_power(f"{arguments.run}/power/instances.tsv")
-        pad = read_pad(arguments.netlist, arguments.pad_ports) if arguments.netlist else frozenset()
-    except ReadError as error:
-        raise SystemExit(f"ir_hotspots: {error}")
-    if arguments.netlist and not pad:
-        raise SystemExit("ir_hotspots: no hold buffer lies on a padded port's chain")
+        print(f"reading {args.def_file}")
+        design = read_def(args.def_file)
+        units = design["units"]
+        masters = {plain(name): master for name, master, *_ in design["components"]}
+        power = read_power(args.power)
+        pitch, pad = read_grid(args.bumps)
+        die = design["die"]
+        sites = bump_sites((die[2] - die[0]) / units, (die[3] - die[1]) / units, pitch, pad)
+        rails = {}
+        for rail in args.rails:
+            print(f"reading {args.voltages}/{rail}.voltage.csv")
+            rails[rail] = read_drops(f"{args.voltages}/{rail}.voltage.csv", rail, args.supply)
+    except (ReadError, OSError, ValueError) as error:
+        print(f"FAIL ir hotspots: cannot run, {error}")
+        return 2
 
-    # Sum the power of each class over the tile
-    total = sum(watts for _, watts in power.values())
-    by_class = defaultdict(lambda: [0, 0.0])
-    for name, (cell, watts) in power.items():
-        entry = by_class[cell_class(name, cell, pad)]
-        entry[0] += 1
-        entry[1] += watts
-    say(f"power {total * 1e3:.3f} mW over {len(power)} instances")
-    say(f"{'class':<14} {'cells':>7} {'mW':>8} {'share':>6}")
-    for name in CLASSES:
-        count, watts = by_class.get(name, (0, 0.0))
-        say(f"{name:<14} {count:>7} {watts * 1e3:>8.3f} {100 * watts / total:>5.1f}%")
+    for rail, drops in rails.items():
+        # Leave out the nodes at which the top's analysis lumps a tile's current
+        lumped = {name: drops.pop(name) for name in list(drops) if masters.get(name) == args.skip}
+        groups, bins, worst = regions(drops, args.bin, args.share)
+        print(f"\n{rail}: worst drop {worst * 1000:.2f} mV ({100 * worst / args.supply:.2f}%), "
+              f"{len(groups)} regions within {100 * args.share:.0f}% of it, {args.bin:g} um bins")
+        if lumped:
+            name = max(lumped, key=lambda name: lumped[name][0])
+            print(f"  {len(lumped)} {args.skip} instances are single nodes, left out; the worst is {name} at "
+                  f"{lumped[name][0] * 1000:.2f} mV ({lumped[name][1]:.1f} {lumped[name][2]:.1f})")
+        rail_straps = straps(design["wires"][rail], units)
+        bumps = sites[rail]
+        for number, group in enumerate(groups[: args.regions], start=1):
+            low_x = min(column for column, _ in group) * args.bin
+            high_x = (max(column for column, _ in group) + 1) * args.bin
+            low_y = min(row for _, row in group) * args.bin
+            high_y = (max(row for _, row in group) + 1) * args.bin
+            inside = [name for name, (_, x, y) in drops.items() if low_x <= x < high_x and low_y <= y < high_y]
+            peak_name = max(inside, key=lambda name: drops[name][0])
+            peak, peak_x, peak_y = drops[peak_name]
+            print(f"  region {number}: x {low_x:.0f} to {high_x:.0f} um, y {low_y:.0f} to {high_y:.0f} um, "
+                  f"peak {peak * 1000:.2f} mV at ({peak_x:.1f} {peak_y:.1f}) on {peak_name}")
 
-    for rail in ("VDD", "VSS"):
-        try:
-            drops = read_drops(f"{arguments.run}/ir/{rail}.voltage.csv", rail, arguments.supply)
-            straps = read_straps(arguments.def_file, rail)
-            pins = read_pins(arguments.def_file, rail)
-        except (ReadError, OSError) as error:
-            raise SystemExit(f"ir_hotspots: {error}")
-        missing = [name for name in drops if name not in power]
-        if missing:
-            raise SystemExit(f"ir_hotspots: {len(missing)} pins of {rail} have no power, first {missing[0]}")
-        worst = max(drop for _, _, drop in drops.values())
-        say()
-        say(f"== {rail}: worst drop {worst * 1e3:.3f} mV ({100 * worst / arguments.supply:.3f}%)")
+            # Sum the cells in the region by class
+            totals = defaultdict(lambda: [0, 0.0])
+            for name in inside:
+                master = masters.get(name)
+                if master is None or master == args.skip:
+                    continue
+                label = classify(name, master)
+                totals[label][0] += 1
+                totals[label][1] += power.get(name, 0.0)
+            area = (high_x - low_x) * (high_y - low_y)
+            region_power = sum(watts for _, watts in totals.values())
+            print(f"    cells: {sum(count for count, _ in totals.values())}, {region_power * 1000:.3f} mW, "
+                  f"{region_power * 1e3 / area * 1e4:.2f} mW per 100 x 100 um")
+            for label, (count, watts) in sorted(totals.items(), key=lambda item: -item[1][1]):
+                if watts <= 0:
+                    continue
+                print(f"      {label:32} {count:6d} cells {watts * 1000:8.3f} mW "
+                      f"{100 * watts / max(region_power, 1e-30):5.1f}%")
 
-        # Collect the instances of each window
-        windows = defaultdict(list)
-        for name, (x, y, drop) in drops.items():
-            key = (int(x // arguments.window), int(y // arguments.window))
-            windows[key].append(name)
-        ranked = sorted(windows, key=lambda key: -max(drops[name][2] for name in windows[key]))
-
-        # Classify the hot pins of the whole rail
-        hot = [name for name, (_, _, drop) in drops.items() if drop >= arguments.share * worst]
-        hot_classes = defaultdict(int)
-        for name in hot:
-            hot_classes[cell_class(name, power[name][0], pad)] += 1
-        say(f"{len(hot)} instances at {100 * arguments.share:.0f}% of the worst drop or more: " +
-            ", ".join(f"{name} {hot_classes[name]}" for name in CLASSES if hot_classes.get(name)))
-
-        say(f"{'window (um)':<24} {'mV':>6} {'uW':>7} {'clock':>5} {'pad':>4} {'hold':>4} {'reg':>4} "
-            f"{'other':>5}  M5 strap       M6 strap       M6 pin         worst instance")
-        window_power = defaultdict(float)
-        for key in ranked[:arguments.regions]:
-            names = windows[key]
-            x_low, y_low = key[0] * arguments.window, key[1] * arguments.window
-            counts = defaultdict(int)
-            watts = 0.0
-            for name in names:
-                cell, instance_watts = power[name]
-                kind = cell_class(name, cell, pad)
-                if kind != "tap and fill":
-                    counts[kind] += 1
-                watts += instance_watts
-                window_power[kind] += instance_watts
-            clock = counts["clock buffer"] + counts["clock gate"]
-            other = sum(counts.values()) - clock - counts["hold pad"] - counts["hold buffer"] - counts["register"]
-            worst_name = max(names, key=lambda name: drops[name][2])
-            x, y, drop = drops[worst_name]
-            strap = nearest(straps, "M5", x, y)
-            upper = nearest(straps, "M6", x, y)
-            pin = nearest(pins, "M6", x, y)
-            strap_text = f"x {strap[1]:6.2f} ({strap[0]:.2f})" if strap else "none"
-            upper_text = f"y {upper[1]:6.2f} ({upper[0]:.2f})" if upper else "none"
-            pin_text = f"y {pin[1]:6.2f} ({pin[0]:.2f})" if pin else "none"
-            say(f"{x_low:6.1f}-{x_low + arguments.window:5.1f}, {y_low:5.1f}-{y_low + arguments.window:5.1f} "
-                f"{drop * 1e3:6.3f} {watts * 1e6:7.1f} {clock:>5} {counts['hold pad']:>4} {counts['hold buffer']:>4} "
-                f"{counts['register']:>4} {other:>5}  {strap_text}  {upper_text}  {pin_text}  "
-                f"{worst_name} {power[worst_name][0]}")
-
-        # Share of each class in the power of these windows
-        total_window = sum(window_power.values())
-        say(f"power of these windows {total_window * 1e6:.1f} uW: " + ", ".join(
-            f"{name} {100 * window_power[name] / total_window:.1f}%" for name in CLASSES if window_power.get(name)))
-
-    if arguments.output:
-        with open(arguments.output, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+            # Name the nearest feeds of the rail
+            nearest = sorted(bumps, key=lambda bump: math.hypot(bump[0] - peak_x, bump[1] - peak_y))[:2]
+            for bump_x, bump_y in nearest:
+                print(f"    {rail} bump at ({bump_x:.1f} {bump_y:.1f}), "
+                      f"{math.hypot(bump_x - peak_x, bump_y - peak_y):.1f} um from the peak")
+            for layer in ("M7", "M8", "M9"):
+                crossing = [strap for strap in rail_straps if strap[0] == layer and
+                            ((strap[2] and low_x <= strap[1] <= high_x and strap[3] <= high_y and strap[4] >= low_y) or
+                             (not strap[2] and low_y <= strap[1] <= high_y and strap[3] <= high_x and strap[4] >= low_x))]
+                along = [strap for strap in rail_straps if strap[0] == layer]
+                if not along:
+                    continue
+                closest = min(along, key=lambda strap: abs(strap[1] - (peak_x if strap[2] else peak_y)))
+                print(f"    {layer}: {len(crossing)} {rail} straps cross the region; nearest to the peak at "
+                      f"{'x' if closest[2] else 'y'} = {closest[1]:.2f} um, "
+                      f"{abs(closest[1] - (peak_x if closest[2] else peak_y)):.2f} um away")
+    return 0
 
 
 if __name__ == "__main__":
