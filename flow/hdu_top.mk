@@ -83,14 +83,16 @@ export BUMP_STRAP_WIDTH = 1.6
 # first buffers) are padded apart before legalization. HOTSPOT_REPAIR=0 builds the
 # layout without the repair from the same scripts.
 HOTSPOT_REPAIR ?= 1
-export HOTSPOT_TCL = $(if $(filter 1,$(HOTSPOT_REPAIR)),flow/hdu_top_hotspots.tcl)
+export TOP_HOTSPOT_TCL = $(if $(filter 1,$(HOTSPOT_REPAIR)),flow/hdu_top_hotspots.tcl)
+# The tile's own repair, which the clock tree stage runs, is not the top's
+export HOTSPOT_TCL =
 export HOTSPOT_MACRO = hdu_tile
 export HOTSPOT_CLOCK_RADIUS = 3
 export HOTSPOT_CLOCK_NEIGHBOURS = 4
 export HOTSPOT_CLOCK_PADDING = 8
 
 # The repair counts in the clock tree stage's content hash
-$(or $(B),build/$(LEVEL))/hash/6_cts: $(HOTSPOT_TCL)
+$(or $(B),build/$(LEVEL))/hash/6_cts: $(TOP_HOTSPOT_TCL)
 
 # Scan
 export SCAN_CHAINS = 8
@@ -187,7 +189,9 @@ export TILE_CLOCK_LEAD = 0
 
 # Detailed route
 # The route is bounded in time so that a crowded strip shows as markers rather
-# than as a run without end. Three rounds of repair on the extracted wires win back
-# what the long lanes and broadcasts lose between global and detailed routes.
-export ROUTE_TIME_LIMIT = 1200
+# than as a run without end. It takes about 3 minutes alone on the machine, and one
+# run under a load average of 50 ran past 20 minutes, hence an hour. Three rounds of
+# repair on the extracted wires win back what the long lanes and broadcasts lose
+# between global and detailed routes.
+export ROUTE_TIME_LIMIT = 3600
 export ROUTED_REPAIR_ROUNDS = 3

@@ -158,6 +158,6 @@ puts "trunk: $added delay buffers"
 estimate_parasitics -placement
 
 # Repair the IR hot spots, with the tree in place and before legalization
-if {$::env(HOTSPOT_TCL) ne ""} {
-  source $::env(HOTSPOT_TCL)
+if {$::env(TOP_HOTSPOT_TCL) ne ""} {
+  source $::env(TOP_HOTSPOT_TCL)
 }
