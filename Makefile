@@ -33,7 +33,7 @@ early-tile: build-dir hdu_tile-place
 	$(SIGNOFF) run signoff/hdu_tile.toml --early build/hdu_tile/5_scan_stitch.def --out $(SIGNOFF_OUT)/early_tile
 
 early-top: build-dir hdu_top-place
-	$(SIGNOFF) run signoff/hdu_top.toml --early build/hdu_top/5_scan_stitch.def --out $(SIGNOFF_OUT)/early_top
+	$(SIGNOFF) run signoff/hdu_top.toml --early build/hdu_top/5_scan_enable.def --out $(SIGNOFF_OUT)/early_top
 
 early: early-tile early-top
 
@@ -42,10 +42,10 @@ floorplan-check: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory hdu_tile-check hdu_top-check
 	$(MAKE) --no-print-directory hdu_tile-check-cases hdu_top-check-cases
 
-# Equivalence of the placed, scan-stitched netlists against the RTL
+# Equivalence of the last placed netlists against the RTL
 equivalence-placed: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory equivalence-tile TILE_NETLIST=build/hdu_tile/5_scan_stitch.v
-	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_stitch.v
+	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_enable.v
 
 # Landing checks
 ci: function function-tile early floorplan-check equivalence-placed formal formal-cases model-test

@@ -285,3 +285,4 @@ foreach inst $tree_buffers {
 }
 
 save_stage 5_scan_enable
+write_verilog $::env(RESULTS_DIR)/5_scan_enable.v
