@@ -101,26 +101,33 @@ handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
 	@echo "handoff: views in $(HANDOFF)"
 	@cat $(HANDOFF)/SHA256SUMS
 
-# IR maps per rail at the power-virus load, before and after the top's hot-spot repair
-# The layout without the repair is built from the same scripts with HOTSPOT_REPAIR=0
-# in a folder of its own. Each pair of maps is drawn on one colour scale.
+# IR maps per rail at the power-virus load, before and after the hot-spot repair of each level
+# The repaired layouts are judged by the whole sign-off runs of make signoff, which must have
+# run. The layouts without the repair are built from the same scripts with HOTSPOT_REPAIR=0
+# (tile) and TOP_HOTSPOT_REPAIR=0 (top) in folders of their own, with the repaired tile under
+# the top. Each pair of maps is drawn on one colour scale.
 IR_MAP_WIDTH_hdu_tile = 300
 IR_MAP_WIDTH_hdu_top = 600
 IR_MAP_WIDTH_placement = 300
 NOREPAIR = build/hdu_top_norepair
-IR_RUN_repair ?= $(SIGNOFF_OUT)/ir_repair
+TILE_NOREPAIR = build/hdu_tile_norepair
+IR_RUN_repair ?= $(TOP_RUN)
 IR_RUN_norepair ?= $(SIGNOFF_OUT)/ir_norepair
+IR_TILE_RUN_norepair ?= $(SIGNOFF_OUT)/ir_tile_norepair
 IR_FLAT = build/ir_flat
 
 .PHONY: ir-runs ir-flat ir-hotspots ir-draw ir-maps
 ir-maps: ir-runs
 	$(MAKE) --no-print-directory ir-draw
 
-# Both layouts, with power and IR on each
+# The layouts without the repair, with power and IR on each
 ir-runs: build-dir
-	$(MAKE) --no-print-directory hdu_top-gds hdu_top-bumps
-	$(MAKE) --no-print-directory hdu_top-gds B=$(NOREPAIR) HOTSPOT_REPAIR=0
-	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir --out $(IR_RUN_repair)
+	@for run in $(IR_RUN_repair) $(TILE_RUN); do \
+	  test -r $$run/ir/VDD.voltage.csv || { echo "ir-runs: no IR in $$run; run make signoff first"; exit 2; }; \
+	done
+	$(MAKE) --no-print-directory hdu_tile-gds B=$(TILE_NOREPAIR) HOTSPOT_REPAIR=0
+	$(MAKE) --no-print-directory hdu_top-gds B=$(NOREPAIR) TOP_HOTSPOT_REPAIR=0
+	$(SIGNOFF) run signoff/hdu_tile.toml --only power,ir -D layout=$(TILE_NOREPAIR) --out $(IR_TILE_RUN_norepair)
 	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir -D layout=$(NOREPAIR) --out $(IR_RUN_norepair)
 
 # Each layout with its own run and the other's, for the shared colour scale
@@ -148,8 +155,10 @@ ir-hotspots: ir-flat
 # The worst placement is taken from the layout without the repair
 ir-draw: ir-hotspots
 	@for rail in VDD VSS; do \
-	  $(PYTHON) scripts/ir_map.py $(TILE_RUN)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$$rail.png \
-	    --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	  $(PYTHON) scripts/ir_map.py $(TILE_RUN)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$${rail}_repair.png \
+	    --shared $(IR_TILE_RUN_norepair)/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	  $(PYTHON) scripts/ir_map.py $(IR_TILE_RUN_norepair)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$${rail}_norepair.png \
+	    --shared $(TILE_RUN)/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
 	  for pair in $(IR_PAIRS); do set -- $$pair; \
 	    $(PYTHON) scripts/ir_map.py $$2/ir/$$rail.voltage.csv doc/images/hdu_top_ir_$${rail}_$$1.png \
 	      --shared $$3/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 || exit 1; \

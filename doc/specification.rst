@@ -757,7 +757,7 @@ The M7-M8 and M8-M9 vias on a 1.4 um strap have 18 and 12 rows of cuts in
 place of 21 and 14. Clock buffers that have more than four others within
 3 um, which are mainly the balance delays and the first buffers of the
 taps, get 8 sites (0.432 um) of padding on each side before legalization.
-``HOTSPOT_REPAIR=0`` builds the top without the repair from the same scripts.
+``TOP_HOTSPOT_REPAIR=0`` builds the top without the repair from the same scripts.
 
 Threshold voltages
 ------------------

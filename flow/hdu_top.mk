@@ -80,10 +80,11 @@ export BUMP_STRAP_WIDTH = 1.6
 # and over the tiles, which draw most of the current through their M6 pins. After
 # the tree is built, M7 and M8 straps are added between the mesh's own over those
 # regions, and clock buffers that stand in clusters (the balance delays and the taps'
-# first buffers) are padded apart before legalization. HOTSPOT_REPAIR=0 builds the
+# first buffers) are padded apart before legalization. TOP_HOTSPOT_REPAIR=0 builds the
 # layout without the repair from the same scripts.
-HOTSPOT_REPAIR ?= 1
-export TOP_HOTSPOT_TCL = $(if $(filter 1,$(HOTSPOT_REPAIR)),flow/hdu_top_hotspots.tcl)
+# It has a switch of its own, since a setting on make's command line reaches the tile's make too.
+TOP_HOTSPOT_REPAIR ?= 1
+export TOP_HOTSPOT_TCL = $(if $(filter 1,$(TOP_HOTSPOT_REPAIR)),flow/hdu_top_hotspots.tcl)
 # The tile's own repair, which the clock tree stage runs, is not the top's
 export HOTSPOT_TCL =
 export HOTSPOT_MACRO = hdu_tile

@@ -2,10 +2,10 @@ Top IR hot spots and their repair
 =================================
 
 Two layouts of the top were built from the current RTL with the committed
-flow: R20 without the hot-spot repair (``HOTSPOT_REPAIR=0``, in
+flow: R20 without the hot-spot repair (``TOP_HOTSPOT_REPAIR=0``, in
 ``build/hdu_top_norepair``) and R21 with it (the default, in
 ``build/hdu_top``). R20 was first built before the repair existed. A rebuild
-with ``HOTSPOT_REPAIR=0`` gave the same DEF. Both have 0 router markers. Each was run through the
+with ``TOP_HOTSPOT_REPAIR=0`` gave the same DEF. Both have 0 router markers. Each was run through the
 sign-off command's ``power``, ``ir`` and ``slack`` checks at the power-virus
 workload, then through ``make own-ir-flat``, ``make own-clock-tree`` and
 ``make ir-draw``. The tile is the signed-off tile of R8.

@@ -2,10 +2,14 @@
 include = "signoff/hdu_tile.limits.toml"
 design = "designs/hdu_tile.json"
 
+# Layout folder; -D layout=build/hdu_tile_norepair judges the layout built without the hot-spot repair
+[vars]
+layout = "build/hdu_tile"
+
 [files]
 synth = "build/hdu_tile/synth.v"
-def = "build/hdu_tile/final.def"
-gds = "build/hdu_tile/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
