@@ -223,12 +223,13 @@ must keep are these:
 While a domain is in reset its ports accept nothing. Count the ``clk`` edge
 at which ``rst_n`` is first sampled low as edge 0. Every core-domain port is
 quiet after edge 3, and a transfer at edges 1 to 3 may complete or be lost.
-Counted in the same way from the release, ``core_req_ready`` and
-``acc_rsp_ready`` can rise after edge 3 at the earliest, and
+Counted in the same way from the release, ``acc_rsp_ready`` can rise after
+edge 2 and ``core_req_ready`` after edge 3 at the earliest, and
 ``core_req_ready`` only while ``CONTROL.enable`` is set. For
 ``axil_aresetn``, counted from the ``clk`` edge at which its synchronizer
-first samples it low, the AXI4-Lite domain takes its reset at edge 5 or 6,
-and every AXI4-Lite port is quiet after that edge.
+first samples it low, every AXI4-Lite port is quiet after the first
+``clk_axi`` edge after edge 2 (edge 3 or 4), and the domain's registers take
+their reset at the next ``clk_axi`` edge.
 
 The three accelerators and the call and writeback interfaces of every packet
 core must be reset with ``rst_n``. An accelerator must forget all calls that
