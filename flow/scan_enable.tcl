@@ -39,7 +39,8 @@ proc add_buffer {name loads {x {}} {y {}}} {
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
     [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # Name the net apart from the buffer, since a netlist cannot give a cell and a wire one name
+  set net [odb::dbNet_create $block ${name}_net]
   [output_pin $inst] connect $net
   foreach load $loads {
     [lindex $load 0] connect $net
