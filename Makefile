@@ -194,3 +194,11 @@ ir-hotspots-tile:
 	@test -n "$(RUN)" || { echo "ir-hotspots-tile: set RUN to a sign-off run of the tile with power and ir"; exit 2; }
 	$(PYTHON) scripts/ir_hotspots_tile.py $(RUN) $(RUN)/layout/final.def --netlist $(RUN)/layout/final.v \
 	  --pad-ports $(foreach pattern,$(HOLD_PAD_PORTS),'$(pattern)') --output $(RUN)/hotspots.txt
+
+# Short excerpt of the timing reports of make signoff, for runs/
+.PHONY: timing-excerpt
+timing-excerpt:
+	$(PYTHON) scripts/timing_excerpt.py --run tile=$(TILE_RUN) --run top=$(TOP_RUN) --flat $(OWN_OUT)/flat_timing \
+	  --title "Timing at the final repair" \
+	  --source "the whole sign-off runs of both levels and the flat timing check of make signoff, at commit $$(git rev-parse --short HEAD)" \
+	  --output runs/timing_final.rst

@@ -65,7 +65,11 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.gds_file)
+    # Write without timestamps, so that the same layout always gives the same file, since the
+    # top's sign-off takes a tile's power only from a tile run on the same GDS
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print(f"wrote {args.gds_file}: top cell {top.name}, {len(wanted)} cells")
     return 0
 
