@@ -18,6 +18,7 @@ module hdu_accelerator_model (
     longint      due;
     int          source;
     int          port;
+    bit          freed;
   } answer_t;
 
   // Behaviour of each accelerator
@@ -75,8 +76,20 @@ module hdu_accelerator_model (
     answer.due = now;
     answer.source = port;
     answer.port = port;
+    answer.freed = 0;
     pending.push_back(answer);
   endtask
+
+  // Answer held calls of one slot in every tile
+  function automatic int release_slot(int slot);
+    int count = 0;
+    foreach (pending[i])
+      if (pending[i].tag[6:2] == 5'(slot)) begin
+        pending[i].freed = 1;
+        count++;
+      end
+    return count;
+  endfunction
 
   function automatic int count_pending(int source);
     int count = 0;
@@ -111,6 +124,7 @@ module hdu_accelerator_model (
           answer.due = now + longint'($urandom_range(latency_max[p], latency_min[p]));
           answer.source = p;
           answer.port = any_response_port ? int'($urandom_range(PORTS - 1)) : p;
+          answer.freed = 0;
           pending.push_back(answer);
           accepted[p]++;
         end
@@ -125,14 +139,14 @@ module hdu_accelerator_model (
           seen = 0;
           foreach (pending[i]) begin
             if (pending[i].port == q && pending[i].due <= now + 1 &&
-                (!hold[pending[i].source] || release_count[pending[i].source] > 0)) begin
+                (!hold[pending[i].source] || release_count[pending[i].source] > 0 || pending[i].freed)) begin
               seen++;
               if ($urandom_range(seen - 1) == 0)
                 choice = i;
             end
           end
           if (choice >= 0) begin
-            if (hold[pending[choice].source])
+            if (hold[pending[choice].source] && !pending[choice].freed)
               release_count[pending[choice].source]--;
             rsp_valid[q] <= 1'b1;
             rsp_data[74*q +: 74] <= {pending[choice].tag, pending[choice].result};

@@ -27,6 +27,7 @@ module hdu_core_model (
   int          call_gap [CORES];
   int          beat_gap_pct [CORES];
   int          wb_policy [CORES];
+  int          wb_release [CORES];
 
   // Scripted calls as {beat2, beat1, beat0}, sent before generated ones
   logic [383:0] script [CORES][$];
@@ -51,6 +52,7 @@ module hdu_core_model (
       call_gap[c] = 0;
       beat_gap_pct[c] = 0;
       wb_policy[c] = WB_ALWAYS;
+      wb_release[c] = 0;
       active[c] = 0;
       beat[c] = 0;
       pause[c] = 0;
@@ -179,7 +181,11 @@ module hdu_core_model (
 
       case (wb_policy[c])
         WB_RANDOM: wb_ready[c] <= ($urandom_range(1) == 1);
-        WB_HOLD: wb_ready[c] <= 1'b0;
+        WB_HOLD: begin
+          wb_ready[c] <= (wb_release[c] > 0);
+          if (wb_release[c] > 0)
+            wb_release[c]--;
+        end
         default: wb_ready[c] <= 1'b1;
       endcase
     end
