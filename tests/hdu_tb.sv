@@ -202,11 +202,14 @@ module hdu_tb;
   int requests_port [PORTS];
   int issued_by_core [CORES];
   int completed_by_core [CORES];
+  int slots_counted [CORES];
+  int slots_counted_max [CORES];
   int helper_requests [int];
   int window_requests = 0;
   bit count_window = 0;
   bit timeouts_allowed = 0;
   bit strict_latency = 0;
+  bit uncontended = 0;
   bit strict_timeout = 0;
   int issued_expired = 0;
   int request_latency_min = 1 << 30;
@@ -296,6 +299,8 @@ module hdu_tb;
     for (int c = 0; c < CORES; c++) begin
       issued_by_core[c] = 0;
       completed_by_core[c] = 0;
+      slots_counted[c] = 0;
+      slots_counted_max[c] = 0;
       wb_shown[c] = 0;
       beat_index[c] = 0;
       last_tag[c] = '0;
@@ -402,6 +407,7 @@ module hdu_tb;
     for (int c = 0; c < CORES; c++) begin
       unissued[c].delete();
       beat_index[c] = 0;
+      slots_counted[c] = 0;
       for (int t = 0; t < 256; t++)
         open_call[c][t] = 0;
     end
@@ -521,6 +527,8 @@ module hdu_tb;
     live_tag[tag] = id;
     live_tags++;
     issued_by_core[core]++;
+    if (!calls[id].timed_out)
+      slots_counted[core]++;
     last_tag[core] = tag;
     if (helper_requests.exists(int'(helper)))
       helper_requests[int'(helper)]++;
@@ -610,8 +618,10 @@ module hdu_tb;
         fail($sformatf("core %0d thread %0d timed out %0d cycles after its last beat, limit TIMEOUT + 8",
                        c, thread, wb_shown[c] - calls[id].accepted));
       timeouts_seen++;
-      if (calls[id].issued)
+      if (calls[id].issued) begin
         issued_expired++;
+        slots_counted[c]--;
+      end
       if (calls[id].answered) begin
         late_seen++;
         calls.delete(id);
@@ -626,6 +636,7 @@ module hdu_tb;
       fail($sformatf("core %0d thread %0d retval %016h before any response to its call", c, thread, retval));
     end else begin
       int latency = wb_shown[c] - calls[id].answered_at;
+      slots_counted[c]--;
       if (retval != calls[id].result)
         fail($sformatf("core %0d thread %0d retval %016h, accelerator returned %016h", c, thread, retval, calls[id].result));
       if (timeout_value != 0 && timeouts_allowed && calls[id].answered_at > deadline + 3)
@@ -634,6 +645,9 @@ module hdu_tb;
       if (latency > return_latency_max) return_latency_max = latency;
       if (strict_latency && latency > 5)
         fail($sformatf("return latency %0d cycles for core %0d thread %0d, limit 5", latency, c, thread));
+      if (uncontended && latency > 3)
+        fail($sformatf("return latency %0d cycles for core %0d thread %0d on port %0d without contention, expected 3",
+                       latency, c, thread, calls[id].port));
     end
     calls.delete(id);
   endfunction
@@ -926,6 +940,22 @@ module hdu_tb;
           first_rsp_after_reset = edge_count - rst_release;
         check_response(acc_rsp_data[74*q +: 74]);
       end
+    end
+
+    // Slots counted against each core port
+    // A result shown on the writeback port has already left its slot.
+    for (int c = 0; c < CORES; c++) begin
+      int counted;
+      int id;
+      counted = slots_counted[c];
+      id = open_call[c][core_wb_data[72*c + 64 +: 8]];
+      if (core_wb_valid[c] && id != 0 && calls.exists(id))
+        if (calls[id].issued && !calls[id].timed_out)
+          counted--;
+      if (counted > slots_counted_max[c])
+        slots_counted_max[c] = counted;
+      if (counted > 13 && rst_n && !core_in_reset)
+        fail($sformatf("core %0d holds %0d slots of its tile, the cap is 13", c, counted));
     end
 
     // Writeback ports
@@ -1567,6 +1597,28 @@ module hdu_tb;
     check_counters();
   endtask
 
+  // Timeouts off while every slot stays in flight past a 16-bit count of cycles
+  task automatic test_timeout_wrap();
+    logic [31:0] value;
+    power_up();
+    configure(0);
+    for (int p = 0; p < PORTS; p++) begin
+      accelerators_set(p, 100, 1, 10);
+      accelerators.hold[p] = 1;
+    end
+    cores_call(0, CORES - 1, 3'b111);
+    wait_cycles(150);
+    cores_stop();
+    check_tiles_full("timeoutwrap");
+    watchdog_cycles += 65536 + 512;
+    progress("timeoutwrap", 65536 + 512, 16384);
+    read_register(HELD, value);
+    if (value != 32'd0)
+      fail($sformatf("HELD %0d with timeouts off", value));
+    drain();
+    check_counters();
+  endtask
+
   // Assembly timeouts while the port starts accepting again
   task automatic test_credit();
     power_up();
@@ -2024,6 +2076,15 @@ module hdu_tb;
     call_once(6, NO_ROUTE_HELPER, 8'd15);
     report_latency();
 
+    // Uncontended results on every port for every core
+    uncontended = 1;
+    for (int c = 0; c < CORES; c++)
+      for (int p = 0; p < PORTS; p++)
+        call_once(c, helpers[p], 8'(40 + p));
+    uncontended = 0;
+    $display("[%0d] directed: one call on each port from each core, return latency %0d..%0d", edge_count,
+             return_latency_min, return_latency_max);
+
     // Three results for one core in one cycle
     for (int p = 0; p < PORTS; p++)
       accelerators.hold[p] = 1;
@@ -2058,6 +2119,26 @@ module hdu_tb;
     cores_stop(16, 19);
     cores.wb_policy[16] = 0;
     wait_cycles(100);
+
+    // One core of every tile at its slot cap, its writebacks taken one at a time
+    for (int t = 0; t < 8; t++) begin
+      cores.wb_policy[4 * t + 2] = 2;
+      cores_call(4 * t + 2, 4 * t + 2, 3'b111);
+    end
+    wait_cycles(150);
+    for (int i = 0; i < 6; i++) begin
+      for (int t = 0; t < 8; t++)
+        cores.wb_release[4 * t + 2] = 1;
+      wait_cycles(30);
+    end
+    for (int t = 0; t < 8; t++) begin
+      cores_stop(4 * t + 2, 4 * t + 2);
+      cores.wb_policy[4 * t + 2] = 0;
+    end
+    wait_cycles(100);
+    $display("[%0d] directed: cores 2, 6, .. 30 held their writebacks, at most %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d slots",
+             edge_count, slots_counted_max[2], slots_counted_max[6], slots_counted_max[10], slots_counted_max[14],
+             slots_counted_max[18], slots_counted_max[22], slots_counted_max[26], slots_counted_max[30]);
 
     // Every tile filled to its 16 slots, then one freed slot at a time
     accelerators.hold[0] = 1;
@@ -2098,6 +2179,39 @@ module hdu_tb;
     cores_stop();
     drain();
 
+    // Two calls of one tile issued together with two free slots, 0 and 15
+    accelerators_set(0, 100, 1, 3);
+    accelerators_set(1, 100, 5, 5);
+    accelerators.hold[0] = 1;
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < 4; k++)
+        cores.script[c].push_back(scripted_call(helpers[3], 8'(60 + k)));
+    wait_settled(40);
+    check_tiles_full("directed");
+    issued = accelerators.release_slot(0) + accelerators.release_slot(15);
+    wait_settled(40);
+    for (int t = 0; t < 8; t++)
+      if (live_in_tile(t) != 14)
+        fail($sformatf("tile %0d has %0d calls in flight after slots 0 and 15 were answered (bench error)", t, live_in_tile(t)));
+    strict_latency = 1;
+    request_latency_max = 0;
+    for (int t = 0; t < 8; t++) begin
+      int completed = completed_by_core[4 * t + 1] + completed_by_core[4 * t + 3];
+      int waited = 0;
+      cores.script[4 * t + 1].push_back(scripted_call(helpers[1], 8'd70));
+      cores.script[4 * t + 3].push_back(scripted_call(helpers[1], 8'd70));
+      while (completed_by_core[4 * t + 1] + completed_by_core[4 * t + 3] < completed + 2 && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 100)
+        fail($sformatf("tile %0d: two calls with two free slots did not complete", t));
+    end
+    strict_latency = 0;
+    $display("[%0d] directed: %0d slots answered, two calls issued together in every tile, request latency up to %0d",
+             edge_count, issued, request_latency_max);
+    drain();
+
     // Weighted shares under contention for port 0, weights 3/0/1/0 in every tile
     for (int w = 0; w < 4; w++)
       write_register(WEIGHT0 + 12'(4 * w), 32'h0103_0103);
@@ -2127,6 +2241,7 @@ module hdu_tb;
       "vectors": test_vectors();
       "backpressure": test_backpressure();
       "timeout": test_timeout();
+      "timeoutwrap": test_timeout_wrap();
       "credit": test_credit();
       "stall": test_stall();
       "starvation": test_starvation();
@@ -2142,7 +2257,11 @@ module hdu_tb;
   int watchdog_cycles = 20000;
 
   initial begin
-    repeat (watchdog_cycles) @(posedge clk);
+    int waited = 0;
+    while (waited < watchdog_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
     fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
     finish_run();
   end
