@@ -2229,6 +2229,14 @@ module hdu_tb;
                share[0], share[1], share[2], share[3]);
       if (share[0] < 2 * share[1] || share[0] < 2 * share[3] || 10 * share[2] < 13 * share[1] || share[0] <= share[2])
         fail($sformatf("tile %0d issue shares do not follow the weights", t));
+
+      // Check that the turn passes on
+      // With weights 3/0/1/0 a round has at most eight issues, so every core
+      // gets at least an eighth. Half of that allows for the window edges.
+      for (int k = 0; k < 4; k++)
+        if (16 * share[k] < share[0] + share[1] + share[2] + share[3])
+          fail($sformatf("tile %0d core %0d got %0d of %0d issues, below a sixteenth with weights 3/0/1/0", t, k,
+                         share[k], share[0] + share[1] + share[2] + share[3]));
     end
     drain();
     check_counters();
