@@ -174,17 +174,6 @@ ir-draw: ir-hotspots
 	  done; \
 	done
 
-# Tile maps before and after the hot-spot repair, each rail on one scale
-# BEFORE and AFTER name two sign-off runs of the tile with power and ir.
-.PHONY: ir-maps-repair
-ir-maps-repair:
-	@test -n "$(BEFORE)" -a -n "$(AFTER)" || { echo "ir-maps-repair: set BEFORE and AFTER to two sign-off runs"; exit 2; }
-	for rail in VDD VSS; do \
-	  $(PYTHON) scripts/ir_map_pair.py $(BEFORE)/ir/$$rail.voltage.csv $(AFTER)/ir/$$rail.voltage.csv \
-	    doc/images/hdu_tile_ir_$${rail}_before.png doc/images/hdu_tile_ir_$${rail}_after.png \
-	    --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
-	done
-
 # Hot spots of a tile run, with the hold pad told apart from other hold buffers
 # The pad is the chain of hold buffers behind the ports whose -min delay carries the tile's hold margin.
 HOLD_PAD_PORTS = core_* rst_n return_* config_* table_* issue_* event_* held_slots*

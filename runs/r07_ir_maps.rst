@@ -45,3 +45,7 @@ VSS at 2.62% at 1.25 times virus power, against 3%. The hot spots of these
 tile maps, the cells under them and their repair are given in the record
 *Supply hot-spot repair of the tile*, with maps before and after the repair
 on one scale per rail.
+
+These single maps were later replaced by the pairs before and after the
+hot-spot repair (records ``r15_tile_ir_repair.rst``, ``r20_top_ir_repair.rst``
+and ``r22_closure.rst``), so the files named above are no longer kept.

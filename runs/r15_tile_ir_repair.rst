@@ -148,8 +148,10 @@ repaired layout are R15. All of their checks passed.
      - 0
      - 0
 
-The maps below are each pair on one colour scale (``make ir-maps-repair``,
-red at the worst drop of the pair, 2.22 mV for VDD and 2.58 mV for VSS).
+The maps below are each pair on one colour scale, red at the worst drop of
+the pair (2.22 mV for VDD and 2.58 mV for VSS). They are drawn by ``make
+ir-maps`` from the whole tile run R25, whose layout is R15's, and from a run
+of the layout built with ``HOTSPOT_REPAIR=0``, which is R8's.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +160,11 @@ red at the worst drop of the pair, 2.22 mV for VDD and 2.58 mV for VSS).
      - Before (R8)
      - After (R15)
    * - VDD
-     - .. image:: ../doc/images/hdu_tile_ir_VDD_before.png
-     - .. image:: ../doc/images/hdu_tile_ir_VDD_after.png
+     - .. image:: ../doc/images/hdu_tile_ir_VDD_norepair.png
+     - .. image:: ../doc/images/hdu_tile_ir_VDD_repair.png
    * - VSS
-     - .. image:: ../doc/images/hdu_tile_ir_VSS_before.png
-     - .. image:: ../doc/images/hdu_tile_ir_VSS_after.png
+     - .. image:: ../doc/images/hdu_tile_ir_VSS_norepair.png
+     - .. image:: ../doc/images/hdu_tile_ir_VSS_repair.png
 
 After the repair the worst windows still lie under clock buffers (85% of
 their power on VDD), now at 1.2 to 1.3 mV. On VSS the north-edge band of
