@@ -189,5 +189,5 @@ ir-hotspots-tile:
 timing-excerpt:
 	$(PYTHON) scripts/timing_excerpt.py --run tile=$(TILE_RUN) --run top=$(TOP_RUN) --flat $(OWN_OUT)/flat_timing \
 	  --title "Timing at the final repair" \
-	  --source "the whole sign-off runs of both levels and the flat timing check of make signoff, at commit $$(git rev-parse --short HEAD)" \
+	  --source "the whole sign-off runs of both levels and the flat timing check of make signoff (written at commit $$(git rev-parse --short HEAD); runs/README.rst names the runs)" \
 	  --output runs/timing_final.rst
