@@ -230,3 +230,53 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r20_top_ir_repair.rst``
+   * - R22
+     - tile
+     - whole sign-off with the supply repair, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r22_closure.rst``
+   * - R23
+     - top
+     - whole sign-off, stopped: tree buffer and net of one name
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 91,186
+     - ``r22_closure.rst``
+   * - R24
+     - top
+     - whole sign-off, stopped: tiles at 0 mW, tile GDS rewritten
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 91,186
+     - ``r22_closure.rst``
+   * - R25
+     - tile
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r22_closure.rst``
+   * - R26
+     - top
+     - whole sign-off at the final repair, recorded
+     - +17.7 (+27.6 flat)
+     - 0
+     - +13.6 (FF; +8.5 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r22_closure.rst``
