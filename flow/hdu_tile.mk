@@ -48,6 +48,7 @@ export SCAN_CLOCK_WINDOW = 10
 # these settings are cleared because the top's flow calls this one with its own in the environment
 export SCAN_ENABLE_TCL =
 export SHIFT_HOLD_TCL =
+export SHIFT_SDC_FILE =
 
 # Placement
 export PLACE_DENSITY = 0.66
