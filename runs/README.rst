@@ -280,3 +280,33 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r22_closure.rst``
+   * - R27
+     - tile
+     - release run (``--release``), SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r22_closure.rst``
+   * - R28
+     - top
+     - release run, stopped: tile view missing while ``make handoff`` ran
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 91,186
+     - ``r22_closure.rst``
+   * - R29
+     - top
+     - release run (``--release``), not finished when the session's work landed
+     - +17.7 (+27.6 flat)
+     - 0
+     - +13.6 (FF; +8.5 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r22_closure.rst``

@@ -48,7 +48,20 @@ Whole runs
    * - R26
      - top
      - ``aa116c5``
-     - @R26@
+     - SIGNOFF FAIL on record alone: the pending row ``hdu_top:record`` had
+       nothing left under it once the run wrote the top's row; every other
+       check passes, the constraint audit included
+
+R26's constraint audit (sdc, constrained, exceptions and clocks) finished
+in about 58 minutes a mode, inside the two hours that ``patience = 2``
+gives, and passed. With the pending row removed (``6b20fe5``), the release
+runs judge every check with the release bars and nothing open: R27 at the
+tile (commit ``6660d5d``, whose design files are those of ``6b20fe5``) gave
+SIGNOFF PASS. R28, the top's first release run, was stopped after its
+macros check had failed to read ``build/hdu_tile/hdu_tile_ss.lib``:
+``make handoff``, started beside it, had rewritten the tile's views, whose
+flow rules rebuild on dates. The views were rebuilt byte for byte as
+before. R29, the top's release run at ``ffc9d40``, had not finished when this record was written.
 
 The bench gained checks after R25 and R26 (``8b489b6``). The tile's and the
 top's bench, coverage, mutants and gate-level simulation were run again on
