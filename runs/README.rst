@@ -302,7 +302,7 @@ this file give the cause and fix of each.
      - ``r22_closure.rst``
    * - R29
      - top
-     - release run (``--release``), not finished when the session's work landed
+     - release run (``--release``), SIGNOFF PASS
      - +17.7 (+27.6 flat)
      - 0
      - +13.6 (FF; +8.5 flat)

@@ -61,7 +61,7 @@ SIGNOFF PASS. R28, the top's first release run, was stopped after its
 macros check had failed to read ``build/hdu_tile/hdu_tile_ss.lib``:
 ``make handoff``, started beside it, had rewritten the tile's views, whose
 flow rules rebuild on dates. The views were rebuilt byte for byte as
-before. R29, the top's release run at ``ffc9d40``, had not finished when this record was written.
+before. R29, the top's release run at ``ffc9d40``, gave SIGNOFF PASS, with every check of the top passing.
 
 The bench gained checks after R25 and R26 (``8b489b6``). The tile's and the
 top's bench, coverage, mutants and gate-level simulation were run again on
