@@ -5,6 +5,16 @@ FLOW_GOALS_hdu_tile = $(FLOW_GOALS) views
 FLOW_GOALS_hdu_top = $(FLOW_GOALS) bumps scan_enable
 FLOW_MAKE = $(MAKE) -f flow/flow.mk --no-print-directory
 
+# Results rebuild when the content of their inputs changes, not their dates: each result depends on
+# a file of its inputs' checksums, which is written again only when one of them changes
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+.PHONY: FORCE
+FORCE:
+
 ifeq ($(LEVEL),)
 
 # Level targets, such as hdu_tile-place or hdu_top-check
@@ -57,13 +67,6 @@ B ?= build/$(LEVEL)
 export RESULTS_DIR = $(B)
 COMMON = flow/flow.mk flow/$(LEVEL).mk flow/load.tcl $(SET_RC_TCL)
 
-# Stages rebuild when the content of their inputs changes, not their dates
-define content_hash
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
-endef
-
 define run_stage
 	@mkdir -p $(B)/logs $(B)/reports
 	@echo "== $(LEVEL) $(1)"
@@ -75,8 +78,7 @@ define run_stage
 	@test -s $@ || { echo "$(LEVEL) $(1) wrote no $@"; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan_swap place views picture bumps check check-cases scan_enable cts global_route route final gds pictures FORCE
-FORCE:
+.PHONY: floorplan pdn scan_swap place views picture bumps check check-cases scan_enable cts global_route route final gds pictures
 
 floorplan: $(B)/1_floorplan.odb
 pdn: $(B)/2_pdn.odb
@@ -141,10 +143,11 @@ $(B)/8_route.odb $(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/hash/8_route
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(B)/final.gds
-$(B)/final.gds: $(B)/final.def flow/gds.py $(ADDITIONAL_GDS)
+$(B)/hash/gds: $(B)/final.def flow/gds.py $(ADDITIONAL_GDS)
+$(B)/final.gds: $(B)/hash/gds
 	@echo "== $(LEVEL) gds"
 	@start=$$(date +%s); \
-	$(PYTHON_EXE) flow/gds.py $< $@ --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	$(PYTHON_EXE) flow/gds.py $(B)/final.def $@ --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --cells $(CELL_GDS) $(ADDITIONAL_GDS) > $(B)/logs/gds.log 2>&1; status=$$?; \
 	echo "$(LEVEL) gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(B)/logs/times.txt; \
 	cat $(B)/logs/gds.log; test $$status -eq 0
@@ -152,16 +155,21 @@ $(B)/final.gds: $(B)/final.def flow/gds.py $(ADDITIONAL_GDS)
 # Abstract and timing views, one corner a session
 views: $(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib $(B)/$(LEVEL)_tt.lib $(B)/$(LEVEL)_ff.lib
 
-$(B)/views.sdc: $(SDC_FILE)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+# The views are timed without the ports' driving cells, which a timing model would count into every arc
+$(B)/hash/views_sdc: $(SDC_FILE)
+$(B)/views.sdc: $(B)/hash/views_sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $@
 
-$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK)
+VIEW_INPUTS = $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK) $(COMMON)
+$(B)/hash/views_ss $(B)/hash/views_tt $(B)/hash/views_ff: $(VIEW_INPUTS)
+
+$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib &: $(B)/hash/views_ss
 	$(call run_stage,views_ss,flow/views.tcl,env VIEW_CORNER=ss)
 
-$(B)/$(LEVEL)_tt.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK)
+$(B)/$(LEVEL)_tt.lib: $(B)/hash/views_tt
 	$(call run_stage,views_tt,flow/views.tcl,env VIEW_CORNER=tt LIB_FILES="$(call corner_libs,TT)")
 
-$(B)/$(LEVEL)_ff.lib: $(B)/final.odb $(B)/views.sdc flow/views.tcl $(ROUTED_REPAIR_HOOK)
+$(B)/$(LEVEL)_ff.lib: $(B)/hash/views_ff
 	$(call run_stage,views_ff,flow/views.tcl,env VIEW_CORNER=ff LIB_FILES="$(call corner_libs,FF)")
 
 ifeq ($(LEVEL),hdu_top)
@@ -172,13 +180,15 @@ $(TILE_RESULTS)/final.gds: FORCE
 
 # Bump feed points for sign-off, taken from the grid as built
 bumps: signoff/hdu_top_bumps.toml
-signoff/hdu_top_bumps.toml: $(B)/2_pdn.odb flow/bumps.py
+$(B)/hash/bumps: $(B)/2_pdn.odb flow/bumps.py
+signoff/hdu_top_bumps.toml: $(B)/hash/bumps
 	$(PYTHON) flow/bumps.py $(B)/2_pdn.def $@ --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
 endif
 
 # Layout picture, drawn without the supply straps so that the cells show
 picture: $(B)/$(LEVEL)_place.png
-$(B)/$(LEVEL)_place.png: $(B)/5_scan_stitch.odb flow/picture.tcl
+$(B)/hash/picture_place: $(B)/5_scan_stitch.odb flow/picture.tcl
+$(B)/$(LEVEL)_place.png: $(B)/hash/picture_place
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(B)/5_scan_stitch.def > $(B)/picture.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/picture.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl < /dev/null > $(B)/logs/picture.log 2>&1 || \
@@ -187,7 +197,8 @@ $(B)/$(LEVEL)_place.png: $(B)/5_scan_stitch.odb flow/picture.tcl
 
 # Routed picture, also drawn without the supply straps
 pictures: $(B)/$(LEVEL)_route.png
-$(B)/$(LEVEL)_route.png: $(B)/final.def flow/picture.tcl
+$(B)/hash/picture_route: $(B)/final.def flow/picture.tcl
+$(B)/$(LEVEL)_route.png: $(B)/hash/picture_route
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(B)/final.def > $(B)/picture_route.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/picture_route.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl < /dev/null > $(B)/logs/picture_route.log 2>&1 || \

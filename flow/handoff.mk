@@ -22,10 +22,10 @@ $(TILE_RESULTS)/hdu_tile_tt.lib: FORCE
 endif
 
 # Abstract and timing views, one corner a session
-$(B)/$(LEVEL).lef $(B)/$(LEVEL)_ss.lib: $(macro_libs_ss)
-$(B)/$(LEVEL)_tt.lib: $(macro_libs_tt)
+$(B)/hash/views_ss: $(macro_libs_ss)
+$(B)/hash/views_tt: $(macro_libs_tt)
 $(B)/$(LEVEL)_tt.lib: private export ADDITIONAL_LIBS = $(macro_libs_tt)
-$(B)/$(LEVEL)_ff.lib: $(macro_libs_ff)
+$(B)/hash/views_ff: $(macro_libs_ff)
 $(B)/$(LEVEL)_ff.lib: private export ADDITIONAL_LIBS = $(macro_libs_ff)
 
 # Stand-alone constraints and their check
