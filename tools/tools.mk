@@ -28,7 +28,11 @@ synth_args = $(check_libs) threads=$(THREADS) $(addprefix lib=,$(SLOW_LIBS)) \
              $(addprefix dont_use=,$(SYNTH_DONT_USE)) $(addprefix rtl=,$(RTL_FILES))
 
 # Tile netlist
-build/hdu_tile/synth.v: $(RTL_FILES) constraints/hdu_tile_func.sdc tools/synth.tcl
+# Each netlist depends on a file of its inputs' checksums (content_hash in flow/flow.mk), so that it is
+# made again when their content changes, not their dates
+build/hdu_tile/hash/synth: $(RTL_FILES) constraints/hdu_tile_func.sdc tools/synth.tcl FORCE
+	$(content_hash)
+build/hdu_tile/synth.v: build/hdu_tile/hash/synth
 	@mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl top=hdu_tile out=$(@D) sdc=constraints/hdu_tile_func.sdc \
 	    $(synth_args) $(addprefix parameter=,$(TILE_PARAMETERS)) 2> $(@D)/synth.log
@@ -38,7 +42,9 @@ build/hdu_tile/synth.v: $(RTL_FILES) constraints/hdu_tile_func.sdc tools/synth.t
 # is built against the placed tile's pin times. Without it synthesis guesses the black box's pin times.
 TILE_VIEW = $(wildcard build/hdu_tile/hdu_tile_ss.lib)
 
-build/hdu_top/synth.v: $(RTL_FILES) constraints/hdu_top_func.sdc tools/synth.tcl $(TILE_VIEW)
+build/hdu_top/hash/synth: $(RTL_FILES) constraints/hdu_top_func.sdc tools/synth.tcl $(TILE_VIEW) FORCE
+	$(content_hash)
+build/hdu_top/synth.v: build/hdu_top/hash/synth
 	@mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl top=hdu_top out=$(@D) sdc=constraints/hdu_top_func.sdc \
 	    $(synth_args) blackbox=hdu_tile keep=hdu_allocator $(addprefix macro_lib=,$(TILE_VIEW)) 2> $(@D)/synth.log
