@@ -25,6 +25,10 @@ $(1)-$(2):
 endef
 $(foreach level,hdu_tile hdu_top,$(foreach goal,$(FLOW_GOALS_$(level)),$(eval $(call level_goal,$(level),$(goal)))))
 
+# The tile's slow view, which the top's synthesis reads
+build/hdu_tile/hdu_tile_ss.lib: FORCE
+	@$(FLOW_MAKE) LEVEL=hdu_tile views
+
 else
 
 ifeq ($(origin PNR),undefined)
