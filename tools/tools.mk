@@ -38,9 +38,10 @@ build/hdu_tile/synth.v: build/hdu_tile/hash/synth
 	    $(synth_args) $(addprefix parameter=,$(TILE_PARAMETERS)) 2> $(@D)/synth.log
 
 # Top netlist, tiles as black boxes
-# The tile's slow timing view is read once the physical flow has written it, so that the allocation loop
-# is built against the placed tile's pin times. Without it synthesis guesses the black box's pin times.
-TILE_VIEW = $(wildcard build/hdu_tile/hdu_tile_ss.lib)
+# Synthesis reads the routed tile's slow timing view, so that the allocation loop is built against the
+# tile's pin times. The view is a prerequisite, made by the tile's flow first (flow/flow.mk), so that a
+# clean build and an incremental one synthesize the same netlist.
+TILE_VIEW = build/hdu_tile/hdu_tile_ss.lib
 
 build/hdu_top/hash/synth: $(RTL_FILES) constraints/hdu_top_func.sdc tools/synth.tcl $(TILE_VIEW) FORCE
 	$(content_hash)
