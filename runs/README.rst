@@ -310,3 +310,54 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r22_closure.rst``
+   * - R30
+     - tile, top
+     - ``make signoff`` from a clean checkout, stopped: the top synthesized
+       twice, without and with the tile's view
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r30_clean_build.rst``
+   * - R31
+     - tile
+     - ``make signoff`` from a clean checkout at ``83ba32d``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r30_clean_build.rst``
+   * - R32
+     - top
+     - the same ``make signoff``, SIGNOFF PASS, own checks pass
+     - +17.7 (+27.6 flat)
+     - 0
+     - +13.6 (FF; +8.5 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r30_clean_build.rst``
+   * - R33
+     - tile
+     - release run (``--release``) at ``83ba32d``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r30_clean_build.rst``
+   * - R34
+     - top
+     - release run (``--release``) at ``83ba32d``, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r30_clean_build.rst``
