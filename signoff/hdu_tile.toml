@@ -56,3 +56,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=virus"
+
+# The long timeout run: a call held in flight for 2^16 + 512 cycles with
+# timeouts off. Too long for the gate-level runs, so it counts for coverage
+# and mutants only.
+[[extra_bench]]
+top = "hdu_tb"
+files = ["rtl/hdu_allocator.sv", "rtl/hdu_clock_divider.sv", "rtl/hdu_column_register.sv",
+         "rtl/hdu_event_counters.sv", "rtl/hdu_output_fifo.sv", "rtl/hdu_register_file.sv",
+         "rtl/hdu_request_lane.sv", "rtl/hdu_reset_control.sv", "rtl/hdu_return_lane.sv",
+         "rtl/hdu_synchronizer.sv", "rtl/hdu_top.sv", "tests/hdu_accelerator_model.sv",
+         "tests/hdu_core_model.sv", "tests/hdu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=timeoutwrap"]

@@ -201,6 +201,8 @@ module hdu_tb;
   int requests_total = 0;
   int requests_port [PORTS];
   int issued_by_core [CORES];
+  int last_port [CORES];
+  int last_shown [CORES];
   int completed_by_core [CORES];
   int slots_counted [CORES];
   int slots_counted_max [CORES];
@@ -530,6 +532,8 @@ module hdu_tb;
     if (!calls[id].timed_out)
       slots_counted[core]++;
     last_tag[core] = tag;
+    last_port[core] = p;
+    last_shown[core] = req_shown[p];
     if (helper_requests.exists(int'(helper)))
       helper_requests[int'(helper)]++;
     else
@@ -2210,6 +2214,57 @@ module hdu_tb;
     strict_latency = 0;
     $display("[%0d] directed: %0d slots answered, two calls issued together in every tile, request latency up to %0d",
              edge_count, issued, request_latency_max);
+    drain();
+
+    // One tile asks for all three ports in one cycle
+    // The first port of that cycle's order grants the tile. The other two
+    // are skipped and marked in the same cycle, so they go first in the next
+    // cycles in the order in which they were evaluated (Masbate-HDU
+    // specification, Allocator): the three calls reach their ports on
+    // consecutive cycles, in the rotating port order. Sent on each residue of
+    // the cycle count modulo 3, they must give each port the first grant once.
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 1, 3);
+    for (int t = 0; t < 8; t++) begin
+      bit [PORTS-1:0] first_ports = '0;
+      for (int r = 0; r < 3; r++) begin
+        int issued_before [PORTS];
+        int waited = 0;
+        int first = 0;
+        wait_settled(20);
+        while (edge_count % 3 != r)
+          @(posedge clk);
+        for (int p = 0; p < PORTS; p++) begin
+          issued_before[p] = issued_by_core[4 * t + p];
+          cores.script[4 * t + p].push_back(scripted_call(helpers[p], 8'(80 + 4 * r + p)));
+        end
+        while (waited < 100 && (issued_by_core[4 * t] == issued_before[0] ||
+                                issued_by_core[4 * t + 1] == issued_before[1] ||
+                                issued_by_core[4 * t + 2] == issued_before[2])) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited == 100) begin
+          fail($sformatf("tile %0d: calls to the three ports sent together did not all issue", t));
+          continue;
+        end
+        for (int p = 1; p < PORTS; p++)
+          if (last_shown[4 * t + p] < last_shown[4 * t + first])
+            first = p;
+        first_ports[last_port[4 * t + first]] = 1'b1;
+        $display("[%0d] directed: tile %0d asked for ports 0, 1 and 2 together, reached them at cycles %0d, %0d, %0d",
+                 edge_count, t, last_shown[4 * t], last_shown[4 * t + 1], last_shown[4 * t + 2]);
+        for (int k = 1; k < PORTS; k++) begin
+          int c = 4 * t + (first + k) % PORTS;
+          if (last_shown[c] != last_shown[4 * t + first] + k)
+            fail($sformatf("tile %0d: the port %0d call came %0d cycles after the port %0d call, expected %0d", t,
+                           last_port[c], last_shown[c] - last_shown[4 * t + first], last_port[4 * t + first], k));
+        end
+      end
+      if (first_ports != '1)
+        fail($sformatf("tile %0d: over three starting cycles the first grant went to ports %03b, expected each port once",
+                       t, first_ports));
+    end
     drain();
 
     // Weighted shares under contention for port 0, weights 3/0/1/0 in every tile
