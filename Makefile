@@ -48,7 +48,7 @@ equivalence-placed: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_enable.v
 
 # Landing checks
-ci: function function-tile early floorplan-check equivalence-placed formal formal-cases model-test
+ci: function function-tile bench-cases early floorplan-check equivalence-placed formal formal-cases model-test
 	@echo "ci: every landing check ran"
 
 # Whole sign-off at both levels, tile first, then the own checks on its runs
@@ -80,6 +80,46 @@ formal-cases: build-dir
 	  echo "formal-cases: the proof fails on $$case, as it must" || \
 	  { echo "formal-cases: the proof did not fail on $$case"; exit 1; }; \
 	done
+
+# Show the testbench failing on each bad design of BENCH_CASES: the case's patch is applied to a copy
+# of rtl/ and tests/, and its run must stop with the case's message. Each run first passes on the
+# unchanged design. The simulation is four-state, from unknown register values.
+BENCH_CASES ?= tests/cases/bench_cases.tsv
+BENCH_CASES_DIR = build/bench-cases
+BENCH_MODELS = $(OWN_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+bench_case_sim = $(call own_simulate,rtl,files.f,hdu_tb,$$args +period_ns=1.1198)
+
+.PHONY: bench-cases
+bench-cases: build-dir
+	@test -r $(BENCH_MODELS) || { echo "bench-cases: cannot run, no cell models $(BENCH_MODELS)"; exit 2; }
+	@test -r $(BENCH_CASES) || { echo "bench-cases: cannot run, no table $(BENCH_CASES)"; exit 2; }
+	@rm -rf $(BENCH_CASES_DIR) && mkdir -p $(BENCH_CASES_DIR)/good && \
+	  cp -r rtl tests $(BENCH_CASES_DIR)/good/ && \
+	  printf '%s\n' $(abspath $(BENCH_MODELS)) rtl/hdu_pkg.sv $(filter-out rtl/hdu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	    $(sort $(wildcard tests/hdu_*.sv)) > $(BENCH_CASES_DIR)/good/files.f
+	@tab=$$(printf '\t'); status=0; count=0; \
+	while IFS="$$tab" read -r case args message; do \
+	  case "$$case" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); \
+	  test -n "$$args" -a -n "$$message" || { echo "bench-cases: unreadable row for $$case"; status=1; continue; }; \
+	  good=$(BENCH_CASES_DIR)/good/$$(echo "$$args" | tr -c 'a-z0-9=\n' '_').log; \
+	  if [ ! -e "$$good" ]; then \
+	    (cd $(BENCH_CASES_DIR)/good && $(bench_case_sim)) < /dev/null > "$$good" 2>&1; \
+	    if [ $$? -ne 0 ] || ! grep -q '^BENCH PASS$$' "$$good" || grep -q '^BENCH FAIL' "$$good"; then \
+	      echo "bench-cases: $$args fails on the unchanged design ($$good)"; status=1; continue; fi; \
+	  fi; \
+	  dir=$(BENCH_CASES_DIR)/$${case%.*}; rm -rf "$$dir" && mkdir -p "$$dir" && \
+	  cp -r rtl tests $(BENCH_CASES_DIR)/good/files.f "$$dir"/ && \
+	  (cd "$$dir" && patch -s -p1 < $(CURDIR)/tests/cases/$$case) || { echo "bench-cases: $$case does not apply"; status=1; continue; }; \
+	  (cd "$$dir" && $(bench_case_sim)) < /dev/null > "$$dir/run.log" 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q '^BENCH FAIL' "$$dir/run.log" && grep -q -F -- "$$message" "$$dir/run.log"; then \
+	    echo "bench-cases: $$args fails on $$case, as it must: $$(grep -m 1 -F -- "$$message" "$$dir/run.log" | sed -E 's/^[^[]*\[/[/')"; \
+	  else \
+	    echo "bench-cases: $$args did not fail on $$case with \"$$message\" (exit $$result, $$dir/run.log)"; status=1; \
+	  fi; \
+	done < $(BENCH_CASES); \
+	test $$count -gt 0 || { echo "bench-cases: no case in $(BENCH_CASES)"; status=1; }; \
+	exit $$status
 
 # Hand-off views for chip integration
 # The parasitics come from the sign-off command's own extraction, so make signoff must have run on
