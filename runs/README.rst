@@ -361,3 +361,73 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r30_clean_build.rst``
+   * - R35
+     - tile
+     - whole run at ``ea1d129`` with the extra bench run, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r35_mutants.rst``
+   * - R36
+     - tile
+     - whole run at ``766250e``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r35_mutants.rst``
+   * - R37
+     - top
+     - whole run at ``766250e`` beside R36, SIGNOFF FAIL (levels, record: R36 had emptied the tile's run folder)
+     - +17.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r35_mutants.rst``
+   * - R38
+     - tile
+     - release run (``--release``) at ``6800de2``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r35_mutants.rst``
+   * - R39
+     - top
+     - release run (``--release``) at ``6800de2``, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r35_mutants.rst``
+   * - R40
+     - tile
+     - ``make signoff`` from a clean checkout at ``6800de2``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r35_mutants.rst``
+   * - R41
+     - top
+     - ``make signoff`` from a clean checkout at ``6800de2``, SIGNOFF PASS, own checks pass
+     - +17.7
+     - 0
+     - +13.6 (FF; +8.5 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r35_mutants.rst``

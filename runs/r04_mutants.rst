@@ -36,3 +36,7 @@ Left open. Mutant 9 (the reset value of one allocator skip flag) survives: the
 allocator leaves reset one cycle before the tiles, so the flag clears before
 any tile can request. Only a one-cycle reset, shorter than the specified
 minimum, would show it.
+
+Correction (``r35_mutants.rst``): mutant 9 is not a reset value. It loads
+port 2's mark register with the inverse of its next value out of reset, and
+the bench now catches it.

@@ -68,6 +68,8 @@ top's bench, coverage, mutants and gate-level simulation were run again on
 that commit (``--only lock,design,bench,coverage,mutants,gatesim``) and
 passed, with mutant survivors 23 at the tile and 9 at the top
 (``tests/README.rst`` gives the reason for each).
+Both are caught since ``766250e`` (``r35_mutants.rst``, which also corrects
+the description of mutant 9).
 
 Figures
 -------
