@@ -26,7 +26,7 @@ function: build-dir
 	$(SIGNOFF) run signoff/hdu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
 function-tile: build-dir
-	$(SIGNOFF) run signoff/hdu_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_tile
+	$(SIGNOFF) run signoff/hdu_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_tile
 
 # Constraints and taps on the placed levels
 early-tile: build-dir hdu_tile-place
