@@ -93,3 +93,9 @@ own_time = laypnr -no_splash -threads $(OWN_THREADS) -exit $(1)
 # Four-state simulation of the final netlists, without the cells' timing
 # $(call own_simulate,include folder,file list,top,plusargs)
 own_simulate = poppy sim --threads 2 -nospecify +incdir+$(1) -f $(2) --top $(3) $(4)
+
+# Two-state simulation of one module from a start state drawn with a seed
+# The design's own assertions are dropped, since their arming registers are drawn too.
+# $(call own_simulate_random,include folder,file list,top,plusargs,seed,module)
+own_simulate_random = poppy sim --threads 2 -nospecify --two-state=random:$(5) --two-state-module $(6) --no-assert \
+  +incdir+$(1) -f $(2) --top $(3) $(4)
