@@ -144,8 +144,10 @@ handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
 # IR maps per rail at the power-virus load, before and after the hot-spot repair of each level
 # The repaired layouts are judged by the whole sign-off runs of make signoff, which must have
 # run. The layouts without the repair are built from the same scripts with HOTSPOT_REPAIR=0
-# (tile) and TOP_HOTSPOT_REPAIR=0 (top) in folders of their own, with the repaired tile under
-# the top. Each pair of maps is drawn on one colour scale.
+# (tile) and TOP_HOTSPOT_REPAIR=0 (top) in folders of their own. The top's layout is built and
+# judged with the repaired tile's views and power, whose virus power differs from the unrepaired
+# tile's by under 0.1%. The flat analysis puts each layout's own tile under it. Each pair of maps
+# is drawn on one colour scale.
 IR_MAP_WIDTH_hdu_tile = 300
 IR_MAP_WIDTH_hdu_top = 600
 IR_MAP_WIDTH_placement = 300
@@ -170,14 +172,15 @@ ir-runs: build-dir
 	$(SIGNOFF) run signoff/hdu_tile.toml --only power,ir -D layout=$(TILE_NOREPAIR) --out $(IR_TILE_RUN_norepair)
 	$(SIGNOFF) run signoff/hdu_top.toml --only power,ir -D layout=$(NOREPAIR) --out $(IR_RUN_norepair)
 
-# Each layout with its own run and the other's, for the shared colour scale
-IR_PAIRS = "repair $(IR_RUN_repair) $(IR_RUN_norepair) norepair" "norepair $(IR_RUN_norepair) $(IR_RUN_repair) repair"
+# Each layout with its own run, the other's for the shared colour scale, and its tile's run
+IR_PAIRS = "repair $(IR_RUN_repair) $(IR_RUN_norepair) norepair $(TILE_RUN)" \
+  "norepair $(IR_RUN_norepair) $(IR_RUN_repair) repair $(IR_TILE_RUN_norepair)"
 
 # Flat analysis of both; a placement over the limit still gets its maps
 ir-flat:
 	@mkdir -p $(IR_FLAT)
 	@for pair in $(IR_PAIRS); do set -- $$pair; \
-	  $(MAKE) --no-print-directory own-ir-flat TOP_RUN=$$2 IR_FLAT_OUT=$(IR_FLAT)/$$1 > $(IR_FLAT)/$$1.log 2>&1; \
+	  $(MAKE) --no-print-directory own-ir-flat TOP_RUN=$$2 TILE_RUN=$$5 IR_FLAT_OUT=$(IR_FLAT)/$$1 > $(IR_FLAT)/$$1.log 2>&1; \
 	  status=$$?; grep '^[A-Z]* ir placements' $(IR_FLAT)/$$1.log; \
 	  test $$status -ne 2 || { tail -5 $(IR_FLAT)/$$1.log; exit 1; }; \
 	done

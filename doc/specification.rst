@@ -729,7 +729,10 @@ Hot-spot repair
 ~~~~~~~~~~~~~~~
 
 The worst drop of the top lies over the east band, beyond the last bump
-column, and the tiles draw most of the current through their M6 pins. After
+column, and the tiles draw most of the current through their M6 pins.
+Without the repair, the drop at the supply pins of every tile lies within
+15% of the worst tile's (5.6 to 6.6 mV at virus power, run R44), so every
+tile is strapped, not only the worst. After
 the clock tree is built, the flow adds one M7 strap in each gap of the mesh's
 M7 and one M8 strap in each gap of its M8, over each tile and over the east
 band. The added straps take the net of the strap below or to the west of the
@@ -764,8 +767,8 @@ Threshold voltages
 
 Cells are RVT by default. LVT and SLVT cells are used where timing needs
 them, mainly in the allocator. At each level SLVT cells must stay at or
-below 35% of the cells. The routed tile has 5.4% SLVT cells; the top's
-figure is in the run records.
+below 35% of the cells. The routed tile has 3.4% SLVT cells and the top
+10.0% (runs R40 and R41).
 
 Throughput and sizing
 ---------------------

@@ -272,7 +272,8 @@ this file give the cause and fix of each.
      - ``r22_closure.rst``
    * - R26
      - top
-     - whole sign-off at the final repair, recorded
+     - whole sign-off at the final repair, recorded; SIGNOFF FAIL on the
+       record check alone (its pending row had nothing left under it)
      - +17.7 (+27.6 flat)
      - 0
      - +13.6 (FF; +8.5 flat)
@@ -431,3 +432,33 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r35_mutants.rst``
+   * - R42
+     - tile
+     - ``power`` and ``ir`` without the hot-spot repair, at ``83ba32d``, pass (2.22 / 2.58 mV)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,224
+     - ``r42_ir_before.rst``
+   * - R43
+     - top
+     - ``power`` and ``ir`` without the hot-spot repair, at ``83ba32d``, pass (10.39 / 12.35 mV)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91,186
+     - ``r42_ir_before.rst``
+   * - R44
+     - top
+     - flat IR before the repair with the unrepaired tile: worst placement 1.51%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r42_ir_before.rst``

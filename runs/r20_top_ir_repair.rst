@@ -43,8 +43,10 @@ over their pins.
 Hot spots before the repair
 ---------------------------
 
-From ``build/ir_flat/hotspots_top_norepair.txt`` (the top's tables, R20),
-10 um bins within 90% of each rail's worst drop:
+From the hot-spot report of the top's tables on R20's layout, 10 um bins
+within 90% of each rail's worst drop. ``make ir-maps`` writes this report to
+``build/ir_flat/hotspots_top_norepair.txt`` for the layout of the day, so
+that file no longer holds R20's figures:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +272,9 @@ layouts.
 Maps
 ----
 
-Each pair is drawn on one colour scale, red at the worse of the two.
+Each pair was drawn on one colour scale, red at the worse of the two. The
+maps of ``doc/images`` have since been drawn again from the final layouts,
+on the scales given in ``r42_ir_before.rst``. At R20 and R21 they were:
 
 .. list-table::
    :header-rows: 1

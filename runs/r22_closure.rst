@@ -53,7 +53,7 @@ Whole runs
        check passes, the constraint audit included
 
 R26's constraint audit (sdc, constrained, exceptions and clocks) finished
-in about 58 minutes a mode, inside the two hours that ``patience = 2``
+after 3,774 s (63 minutes), inside the two hours that ``patience = 2``
 gives, and passed. With the pending row removed (``6b20fe5``), the release
 runs judge every check with the release bars and nothing open: R27 at the
 tile (commit ``6660d5d``, whose design files are those of ``6b20fe5``) gave
@@ -97,7 +97,7 @@ Figures
      - 42.8 ps over the block, 18.9 ps in a tile, flat
    * - Power at the virus workload
      - 12.78 mW
-     - 142.6 mW with the eight tiles
+     - 141.85 mW with the eight tiles
    * - Static drop at virus power, VDD / VSS
      - 1.32 / 1.40 mV (0.19% / 0.20%)
      - 7.76 / 9.18 mV (1.11% / 1.31%)
@@ -134,13 +134,18 @@ the ``power`` and ``ir`` checks):
      - 12.35 mV (1.76%)
      - 9.18 mV (1.31%)
    * - worst placement, 1.25 times, flat
-     - u_tile3 VDD 9.37 mV (1.34%)
+     - u_tile3 VDD 9.37 mV (1.34%) with the repaired tile under the top;
+       10.55 mV (1.51%) with the unrepaired tile (R44,
+       ``r42_ir_before.rst``)
      - u_tile3 VDD 7.51 mV (1.07%)
 
 The maps are ``doc/images/hdu_tile_ir_*`` and ``hdu_top_ir_*``, drawn by
 ``make ir-maps``. The eight placements of the flat analysis of the repaired
 top (``make own-ir-flat``; top is the drop at the tile's pins, tile the
-tile's own, both at virus power, and the sum at 1.25 times):
+tile's own, both at virus power, and the last column the flat analysis's
+worst drop in the placement at 1.25 times the virus power, as a share of
+0.7 V). ``r42_ir_before.rst`` gives the same table before the repair, with
+the sum of top and tile drops beside it:
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +156,7 @@ tile's own, both at virus power, and the sum at 1.25 times):
      - Nearest bump (dx, dy)
      - Top
      - Tile
-     - At 1.25 times
+     - Flat at 1.25 times
    * - u_tile0
      - VDD / VSS
      - 2 / 2

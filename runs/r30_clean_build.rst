@@ -55,7 +55,7 @@ of the flow, four here against four to eight there, did not change them.
    * - R32
      - ``make signoff``: the top's whole run, then ``make own-checks``
      - SIGNOFF PASS, 30 passed, the figures of R29; the constraint audit
-       (sdc, constrained, exceptions and clocks) took 58 minutes; every own
+       (sdc, constrained, exceptions and clocks) took 3,229 s (54 minutes); every own
        check passes
    * - R33
      - ``signoff run signoff/hdu_tile.toml --release``
@@ -159,7 +159,9 @@ its heading changed. ``make ir-maps`` built both levels again without their
 hot-spot repair, judged their power and IR, and drew every map of
 ``doc/images`` byte for byte as committed; the worst placement of the flat
 analysis is u_tile3 VDD, 9.37 mV (1.34%) before the repair and 7.51 mV
-(1.07%) after it, at 1.25 times. ``make own-check-cases`` showed each own
+(1.07%) after it, at 1.25 times. That before figure put the repaired tile
+under the unrepaired top. With the unrepaired tile it is 10.55 mV (1.51%)
+(R44, ``r42_ir_before.rst``). ``make own-check-cases`` showed each own
 check failing on its bad input.
 
 Sign-off report excerpts
