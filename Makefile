@@ -228,9 +228,10 @@ ir-hotspots-tile:
 	  --pad-ports $(foreach pattern,$(HOLD_PAD_PORTS),'$(pattern)') --output $(RUN)/hotspots.txt
 
 # Short excerpt of the timing reports of make signoff, for runs/
+# Name the runs in TIMING_RUNS, such as TIMING_RUNS="R40 and R41"
 .PHONY: timing-excerpt
 timing-excerpt:
 	$(PYTHON) scripts/timing_excerpt.py --run tile=$(TILE_RUN) --run top=$(TOP_RUN) --flat $(OWN_OUT)/flat_timing \
-	  --title "Timing at the final repair" \
-	  --source "the whole sign-off runs of both levels and the flat timing check of make signoff (written at commit $$(git rev-parse --short HEAD); runs/README.rst names the runs)" \
+	  --clock $(OWN_OUT)/clock_tree --title "Timing at the final repair" \
+	  --source "the whole sign-off runs of both levels and the flat timing and clock tree checks of make signoff$(if $(TIMING_RUNS), ($(TIMING_RUNS))), written at commit $$(git rev-parse --short HEAD)" \
 	  --output runs/timing_final.rst
