@@ -83,11 +83,15 @@ formal-cases: build-dir
 
 # Show the testbench failing on each bad design of BENCH_CASES: the case's patch is applied to a copy
 # of rtl/ and tests/, and its run must stop with the case's message. Each run first passes on the
-# unchanged design. The simulation is four-state, from unknown register values.
+# unchanged design. The simulation is four-state, from unknown register values, unless the row's
+# fourth column gives a start state drawn with a seed (random:SEED), as the runs that power up
+# with one reset alone need, since only a joint reset clears an unknown divider.
 BENCH_CASES ?= tests/cases/bench_cases.tsv
 BENCH_CASES_DIR = build/bench-cases
 BENCH_MODELS = $(OWN_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-bench_case_sim = $(call own_simulate,rtl,files.f,hdu_tb,$$args +period_ns=1.1198)
+bench_case_sim = if [ -n "$$start" ]; then \
+    $(call own_simulate_random,rtl,files.f,hdu_tb,$$args +period_ns=1.1198,$$(echo "$$start" | cut -d: -f2),hdu_top); \
+  else $(call own_simulate,rtl,files.f,hdu_tb,$$args +period_ns=1.1198); fi
 
 .PHONY: bench-cases
 bench-cases: build-dir
@@ -98,24 +102,25 @@ bench-cases: build-dir
 	  printf '%s\n' $(abspath $(BENCH_MODELS)) rtl/hdu_pkg.sv $(filter-out rtl/hdu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	    $(sort $(wildcard tests/hdu_*.sv)) > $(BENCH_CASES_DIR)/good/files.f
 	@tab=$$(printf '\t'); status=0; count=0; \
-	while IFS="$$tab" read -r case args message; do \
+	while IFS="$$tab" read -r case args message start; do \
 	  case "$$case" in ''|'#'*) continue;; esac; \
 	  count=$$((count + 1)); \
 	  test -n "$$args" -a -n "$$message" || { echo "bench-cases: unreadable row for $$case"; status=1; continue; }; \
-	  good=$(BENCH_CASES_DIR)/good/$$(echo "$$args" | tr -c 'a-z0-9=\n' '_').log; \
+	  case "$$start" in ''|random:[0-9]*) ;; *) echo "bench-cases: unreadable start state $$start for $$case"; status=1; continue;; esac; \
+	  good=$(BENCH_CASES_DIR)/good/$$(echo "$$args $$start" | tr -c 'a-z0-9=\n' '_').log; \
 	  if [ ! -e "$$good" ]; then \
 	    (cd $(BENCH_CASES_DIR)/good && $(bench_case_sim)) < /dev/null > "$$good" 2>&1; \
 	    if [ $$? -ne 0 ] || ! grep -q '^BENCH PASS$$' "$$good" || grep -q '^BENCH FAIL' "$$good"; then \
 	      echo "bench-cases: $$args fails on the unchanged design ($$good)"; status=1; continue; fi; \
 	  fi; \
-	  dir=$(BENCH_CASES_DIR)/$${case%.*}; rm -rf "$$dir" && mkdir -p "$$dir" && \
+	  dir=$(BENCH_CASES_DIR)/$${case%.*}$$(echo "$$start" | tr -c 'a-z0-9\n' '_'); rm -rf "$$dir" && mkdir -p "$$dir" && \
 	  cp -r rtl tests $(BENCH_CASES_DIR)/good/files.f "$$dir"/ && \
 	  (cd "$$dir" && patch -s -p1 < $(CURDIR)/tests/cases/$$case) || { echo "bench-cases: $$case does not apply"; status=1; continue; }; \
 	  (cd "$$dir" && $(bench_case_sim)) < /dev/null > "$$dir/run.log" 2>&1; result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q '^BENCH FAIL' "$$dir/run.log" && grep -q -F -- "$$message" "$$dir/run.log"; then \
-	    echo "bench-cases: $$args fails on $$case, as it must: $$(grep -m 1 -F -- "$$message" "$$dir/run.log" | sed -E 's/^[^[]*\[/[/')"; \
+	    echo "bench-cases: $$args $$start fails on $$case, as it must: $$(grep -m 1 -F -- "$$message" "$$dir/run.log" | sed -E 's/^[^[]*\[/[/')"; \
 	  else \
-	    echo "bench-cases: $$args did not fail on $$case with \"$$message\" (exit $$result, $$dir/run.log)"; status=1; \
+	    echo "bench-cases: $$args $$start did not fail on $$case with \"$$message\" (exit $$result, $$dir/run.log)"; status=1; \
 	  fi; \
 	done < $(BENCH_CASES); \
 	test $$count -gt 0 || { echo "bench-cases: no case in $(BENCH_CASES)"; status=1; }; \

@@ -65,9 +65,9 @@
       "+test=credit",
       "+test=stall",
       "+test=starvation",
-      "+test=axireset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=axireset +seed=4 +first=axil_aresetn +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=resets +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=resets +seed=19 +first=rst_n +verilator+rand+reset+2 +verilator+seed+3",
       "+test=directed"
     ]
   },

@@ -244,6 +244,20 @@ module hdu_tb;
   bit divider_stopped = 0;
   int restart = -100;
   int axi_quiet_from = NEVER;
+  int axi_reset_edge = NEVER;
+  int axi_reset_fall = -100;
+  int axi_judged_from = NEVER;
+  int phase_learned_at = -1;
+
+  // Response stalls of the AXI4-Lite master, from a generator of their own
+  bit response_stalls = 0;
+  bit alone_power_up = 0;
+  logic [15:0] stall_lfsr = 16'hace1;
+  bit write_response_held = 0;
+  bit read_response_held = 0;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
   int shadow_reset_at = NEVER;
   int axi_quiet_until = -1;
   int last_phase_change = -100;
@@ -738,10 +752,18 @@ module hdu_tb;
     // Count each reset from the edge that first samples it, as the interface does (edge 0)
     if (!axil_aresetn && axi_low_run == 1) begin
       axi_quiet_until = NEVER;
-      if (phase_known)
-        axi_quiet_from = next_axi_edge(edge_count + 2, 2) + 1;
-      else
+      axi_reset_fall = edge_count;
+      if (phase_known) begin
+        axi_quiet_from = next_axi_edge(edge_count + 2, 1) + 1;
+        axi_reset_edge = next_axi_edge(edge_count + 2, 2);
+      end else begin
         axi_quiet_from = NEVER;
+        axi_reset_edge = NEVER;
+      end
+
+      // Judge the AXI4-Lite ports once the domain's first reset has acted, after edge 4 at the latest
+      if (axi_judged_from == NEVER)
+        axi_judged_from = phase_known ? axi_quiet_from : edge_count + 5;
     end
     if (axil_aresetn && axi_high_run == 1) begin
       axi_release = edge_count;
@@ -766,6 +788,8 @@ module hdu_tb;
         // The AXI4-Lite domain has taken its reset by the time the divider stops, whatever the start state
         if (axi_quiet_from > edge_count + 9)
           axi_quiet_from = edge_count + 9;
+        if (axi_reset_edge > edge_count + 8)
+          axi_reset_edge = edge_count + 8;
       end
     end else if (joint_reset) begin
       if (both_low_run < 16)
@@ -778,6 +802,8 @@ module hdu_tb;
       axi_parity = (edge_count + 4) % 2;
       if (axi_quiet_from > edge_count + 7)
         axi_quiet_from = edge_count + 7;
+      if (axi_reset_edge > edge_count + 6)
+        axi_reset_edge = edge_count + 6;
     end
 
     core_in_reset = (rst_low_run >= 5) || (rst_high_run >= 1 && rst_high_run <= 4 && rst_release > 1);
@@ -825,13 +851,26 @@ module hdu_tb;
                        phase_word(phase_changed, "held"), edge_count - 1, edge_count));
       if (phase_changed != ((edge_count - 1) % 2 == axi_parity))
         axi_parity = 1 - axi_parity;
+    end else if (phase_changed && edge_count > 4 && !$isunknown({axil_phase, axil_phase_before})) begin
+      // Learn the phase from the first change, as an integrator would
+      // Changes up to edge 4 are ignored, because the reset registers still hold their start state and may
+      // stop the divider until then.
+      phase_known = 1;
+      axi_parity = (edge_count + 1) % 2;
+      phase_learned_at = edge_count;
+      $display("[%0d] clk_axi phase learned: axil_phase changed between clk edges %0d and %0d, clk_axi edges on %s clk edges",
+               edge_count, edge_count - 1, edge_count, parity_word());
+
+      // Place the quiet window of an AXI4-Lite reset that began before the phase was known
+      if (!axil_aresetn && axi_quiet_from == NEVER)
+        axi_quiet_from = next_axi_edge(axi_reset_fall + 2, 1) + 1;
     end
     if (phase_changed)
       last_phase_change = edge_count;
     is_axi = phase_known && !joint_reset && edge_count >= restart + 4 && (edge_count % 2 == axi_parity);
 
     // AXI4-Lite outputs move only after clk_axi edges
-    if (axi_outputs() != axi_outputs_before) begin
+    if (axi_outputs() != axi_outputs_before && edge_count >= axi_judged_from) begin
       if (joint_reset && divider_stopped)
         fail("AXI4-Lite outputs changed while clk_axi was stopped by a joint reset");
       else if (phase_known && !joint_reset && edge_count <= restart + 4)
@@ -843,16 +882,42 @@ module hdu_tb;
       fail($sformatf("AXI4-Lite port active while its domain is in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                      axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
 
+    // A stalled response stays valid and unchanged until it is taken, unless a reset intervenes
+    if (is_axi && axil_aresetn && !axi_in_reset && edge_count >= axi_judged_from) begin
+      if (write_response_held && (!axil_bvalid || axil_bresp != held_bresp))
+        fail($sformatf("write response withdrawn or changed while bready was low (bvalid %b bresp %0d, was %0d)",
+                       axil_bvalid, axil_bresp, held_bresp));
+      if (read_response_held && (!axil_rvalid || axil_rresp != held_rresp || axil_rdata != held_rdata))
+        fail($sformatf("read response withdrawn or changed while rready was low (rvalid %b rdata %08h/%0d, was %08h/%0d)",
+                       axil_rvalid, axil_rdata, axil_rresp, held_rdata, held_rresp));
+    end
+    if (is_axi || !axil_aresetn || axi_in_reset) begin
+      write_response_held = is_axi && axil_aresetn && !axi_in_reset && edge_count >= axi_judged_from &&
+                            axil_bvalid && !axil_bready;
+      read_response_held = is_axi && axil_aresetn && !axi_in_reset && edge_count >= axi_judged_from &&
+                           axil_rvalid && !axil_rready;
+      held_bresp = axil_bresp;
+      held_rresp = axil_rresp;
+      held_rdata = axil_rdata;
+    end
+
+    // Stall a quarter of the responses in the runs that ask for it
+    if (is_axi && response_stalls) begin
+      stall_lfsr = {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+      axil_bready <= stall_lfsr[1:0] != 2'b00;
+      axil_rready <= stall_lfsr[3:2] != 2'b00;
+    end
+
     // AXI4-Lite domain reset, which takes effect at the second clk_axi edge after edge 2
     if (!axil_aresetn && axi_low_run == 1)
-      shadow_reset_at = phase_known ? axi_quiet_from - 1 : edge_count;
+      shadow_reset_at = phase_known ? axi_reset_edge : edge_count;
     if (edge_count == shadow_reset_at) begin
       reset_register_shadow();
       axi_resets++;
     end
 
     // AXI4-Lite transfers, which the register file still takes until its reset
-    if (is_axi && (axil_aresetn || edge_count < shadow_reset_at)) begin
+    if (is_axi && edge_count >= axi_judged_from && (axil_aresetn || edge_count < shadow_reset_at)) begin
       if (axil_rvalid && axil_rready) begin
         if (!read_pending)
           fail("read data with no read outstanding");
@@ -924,7 +989,7 @@ module hdu_tb;
       if (acc_req_valid[p] && (!req_valid_before[p] || (req_valid_before[p] && req_ready_before[p]) ||
                                request != req_data_before[344*p +: 344]))
         req_shown[p] = edge_count;
-      if (req_valid_before[p] && !req_ready_before[p] && rst_low_run == 0 &&
+      if (req_valid_before[p] && !req_ready_before[p] && rst_low_run == 0 && reset_seen &&
           (!acc_req_valid[p] || request != req_data_before[344*p +: 344]))
         fail($sformatf("port %0d request withdrawn or changed before it was accepted", p));
       if (core_in_reset && acc_req_valid[p])
@@ -937,7 +1002,7 @@ module hdu_tb;
     for (int q = 0; q < PORTS; q++) begin
       if (rsp_in_reset && acc_rsp_ready[q])
         fail($sformatf("acc_rsp_ready[%0d] high while the core domain is in reset", q));
-      if (rst_high_run >= 5 && !acc_rsp_ready[q])
+      if (rst_high_run >= 5 && reset_seen && !acc_rsp_ready[q])
         fail($sformatf("acc_rsp_ready[%0d] low out of reset", q));
       if (acc_rsp_valid[q] && acc_rsp_ready[q] && reset_seen) begin
         if (first_rsp_after_reset < 0 && rst_release > reset_fall)
@@ -968,7 +1033,7 @@ module hdu_tb;
       data = core_wb_data[72*c +: 72];
       if (core_wb_valid[c] && (!wb_valid_before[c] || wb_ready_before[c] || data != wb_data_before[72*c +: 72]))
         wb_shown[c] = edge_count;
-      if (wb_valid_before[c] && !wb_ready_before[c] && rst_low_run == 0 &&
+      if (wb_valid_before[c] && !wb_ready_before[c] && rst_low_run == 0 && reset_seen &&
           (!core_wb_valid[c] || data != wb_data_before[72*c +: 72]))
         fail($sformatf("core %0d writeback withdrawn or changed before it was accepted", c));
       if (core_in_reset && (core_wb_valid[c] || core_req_ready[c]))
@@ -1035,7 +1100,7 @@ module hdu_tb;
           write_waited = 0;
         end
       end else if (write_state == 3 && is_axi) begin
-        if (axil_bvalid) begin
+        if (axil_bvalid && axil_bready) begin
           write_result = axil_bresp;
           write_state = 0;
         end
@@ -1052,7 +1117,7 @@ module hdu_tb;
           read_waited = 0;
         end
       end else if (read_state == 3 && is_axi) begin
-        if (axil_rvalid) begin
+        if (axil_rvalid && axil_rready) begin
           read_data_result = axil_rdata;
           read_result = axil_rresp;
           read_state = 0;
@@ -1762,7 +1827,10 @@ module hdu_tb;
   // Routing tables, AXI4-Lite resets alone, and a table write during rst_n
   task automatic test_axi_reset();
     logic [31:0] value;
-    power_up();
+    if (alone_power_up)
+      power_up_alone();
+    else
+      power_up();
     configure();
     for (int p = 0; p < PORTS; p++)
       accelerators_set(p, 100, 1, 30);
@@ -1972,7 +2040,10 @@ module hdu_tb;
 
   // Minimum-length resets at each clk edge of an AXI4-Lite write and read, alone and together
   task automatic test_resets();
-    power_up_together();
+    if (alone_power_up)
+      power_up_alone();
+    else
+      power_up_together();
     configure();
     core_resets_in_traffic();
     drain();
@@ -2020,6 +2091,115 @@ module hdu_tb;
              edge_count, sweep_core_first[0], sweep_core_first[1], sweep_axi_first[0], sweep_axi_first[1]);
     drain();
     check_counters();
+  endtask
+
+  // One reset alone at exactly its minimum length
+  // Drive it on falling clk edges, so that every simulator samples it low on exactly that many rising
+  // edges. The first reset starts at time 0, which counts as the falling edge before clk edge 1.
+  task automatic reset_alone(string name);
+    int cycles = (name == "rst_n") ? 8 : 16;
+    if ($time > 0)
+      @(negedge clk);
+    if (name == "rst_n")
+      rst_n <= 1'b0;
+    else
+      axil_aresetn <= 1'b0;
+    repeat (cycles) @(negedge clk);
+    if (name == "rst_n")
+      rst_n <= 1'b1;
+    else
+      axil_aresetn <= 1'b1;
+  endtask
+
+  // Power-up with each reset alone from the start state
+  string first = "rst_n";
+  int alone_gap;
+  string learned_parity;
+
+  task automatic power_up_alone();
+    string second;
+    logic [31:0] value;
+    logic [1:0] response;
+    void'($value$plusargs("first=%s", first));
+    if (first != "rst_n" && first != "axil_aresetn") begin
+      fail($sformatf("alone: +first=%s, expected rst_n or axil_aresetn", first));
+      return;
+    end
+    second = (first == "rst_n") ? "axil_aresetn" : "rst_n";
+
+    // Keep the second reset high from the first clk edge, so that the two are never low together
+    if (first == "rst_n")
+      axil_aresetn <= 1'b1;
+    else
+      rst_n <= 1'b1;
+    $display("[%0d] alone: %s low for its minimum from the start state, %s high", edge_count, first, second);
+    fork
+      reset_alone(first);
+
+      // Offer a stray response at the rst_n release
+      // Set it after the first edge, because the model's initial block clears it at time 0.
+      begin
+        @(posedge clk);
+        accelerators.stray_on_release = 1;
+        accelerators.stray_tag = 10'($urandom_range(1023));
+        accelerators.stray_port = $urandom_range(PORTS - 1);
+      end
+    join
+
+    // Learn the phase before the second reset, which must not move it
+    while (!phase_known && edge_count < 64)
+      @(posedge clk);
+    if (!phase_known && $isunknown(axil_phase)) begin
+      fail($sformatf("alone: axil_phase still unknown %0d clk edges after power-up, and only a joint reset clears an unknown divider",
+                     edge_count));
+      return;
+    end else if (!phase_known) begin
+      fail($sformatf("alone: axil_phase showed no change in %0d clk edges after power-up, so clk_axi is not running",
+                     edge_count));
+      return;
+    end
+    learned_parity = parity_word();
+
+    // Apply the second reset 0 to 12 clk edges later
+    alone_gap = $urandom_range(12);
+    wait_cycles(alone_gap);
+    $display("[%0d] alone: %s low for its minimum, %0d clk edges after the %s release", edge_count, second, alone_gap, first);
+    reset_alone(second);
+
+    // Read the register reset values
+    read_access(CONTROL, value, response);
+    if (response != OKAY || value != 32'h0)
+      fail($sformatf("alone: first read after the resets returned CONTROL %08h/%0d, expected 0/OKAY", value, response));
+    $display("[%0d] alone: rst_n low at clk edges %0d to %0d, axil_aresetn at %0d to %0d", edge_count, reset_fall,
+             rst_release - 1, axi_reset_fall, axi_release - 1);
+    $display("[%0d] alone: first read taken %0d clk edges after the axil_aresetn release returned CONTROL %08h",
+             edge_count, first_axi_after_reset, value);
+    read_register(12'h000, value);
+    read_register(TIMEOUT, value);
+    for (int w = 0; w < 4; w++)
+      read_register(WEIGHT0 + 12'(4 * w), value);
+    for (int k = 0; k < 16; k++)
+      read_register(ROUTE0 + 12'(4 * k), value);
+    check_counters();
+    $display("[%0d] alone: register reset values read back", edge_count);
+  endtask
+
+  // Power-up with each reset alone, then traffic
+  task automatic test_alone();
+    power_up_alone();
+
+    // Call every port, with malformed and unrouted calls and gaps between beats
+    configure();
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 1, 30);
+    cores_call(0, CORES - 1, 3'b111, 3, 3);
+    cores_gaps(20);
+    progress("alone", 1500);
+    drain();
+    check_counters();
+    $display("[%0d] alone: %s first, %s %0d clk edges after its release, phase learned at edge %0d on %s clk edges and %s at the end, %0d stray, %0d calls completed",
+             edge_count, first, first == "rst_n" ? "axil_aresetn" : "rst_n", alone_gap, phase_learned_at, learned_parity,
+             parity_word(), stray_seen, calls_completed);
   endtask
 
   // Registers, routing rules, latencies and the review cases
@@ -2311,6 +2491,7 @@ module hdu_tb;
       "axireset": test_axi_reset();
       "corereset": test_core_reset();
       "resets": test_resets();
+      "alone": test_alone();
       "directed": test_directed();
       default: fail($sformatf("unknown run %s", name));
     endcase
@@ -2334,6 +2515,9 @@ module hdu_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    response_stalls = (test == "resets" || test == "axireset" || test == "alone");
+    alone_power_up = $test$plusargs("first=");
+    stall_lfsr = stall_lfsr ^ 16'(seed);
     $display("hdu_tb: run %s, seed %0d, clk period %0.4f ns", test, seed, period_ns);
     run_test(test);
     finish_run();
