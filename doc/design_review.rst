@@ -5,8 +5,8 @@ The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Each row below gives a case that failed, its severity, the change made (or
 the reason for none) and the test or run that covers it. Rows 1 to 12 came
-from the first review. Rows 13 to 16 were found on a second reading of the
-fixed architecture. *Masbate-HDU specification* and *Masbate-HDU interface*
+from that review. Rows 13 to 16 are later findings against the fixed
+architecture. *Masbate-HDU specification* and *Masbate-HDU interface*
 describe the design with every fix in place.
 
 .. list-table::
@@ -201,5 +201,6 @@ The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
 own document) all pass on the RTL. Both protocol models pass, and they report
 the faults of rows 2 and 8 when those are put back. Rows 10 and 11 rest on
 layout runs, which are recorded under ``runs/``: the allocation loop met
-timing with +109 ps at placement, and the per-placement IR sum is an open
-item until the top's layout is clean.
+timing with +109 ps at placement, and the worst tile placement drops 1.07%
+at 1.25 times the virus power in the flat analysis of the final layout
+(R41), against 3%.

@@ -77,9 +77,29 @@ Scan
 ----
 
 The block has 40 chains. ``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]``
-belong to tile t, and bits 39 to 32 to the top. A chain holds about 1,000
-flops. The exact lengths are to be filled in from the run records after the
-chains are stitched. To shift, set ``scan_en`` to 1, hold both resets
+belong to tile t, and bits 39 to 32 to the top. The chains are as follows
+in the final netlists (scan trace of run R41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - From ``scan_in`` to ``scan_out``
+   * - 4t, 4t+1 and 4t+2 (tile t)
+     - 1,453
+     - inverting
+   * - 4t+3 (tile t)
+     - 1,452
+     - not inverting
+   * - 32 to 38 (top)
+     - 1,123
+     - inverting
+   * - 39 (top)
+     - 1,122
+     - not inverting
+
+To shift, set ``scan_en`` to 1, hold both resets
 inactive and drive ``clk`` at up to 100 MHz, asynchronous to the functional
 clocks. ``scan_en`` opens every clock gate in the block, the divider's gate
 included. In functional mode ``scan_en`` must be 0.
@@ -219,6 +239,14 @@ must keep are these:
      - 16 ``clk`` cycles
      - Everything above, and the divider restarts with a new phase
      -
+
+At power-up the two resets may be asserted together or one after the other
+in either order, each for at least its minimum length. The divider runs from
+any start state, so ``clk_axi`` runs before either reset, and you align to it
+as section Aligning to clk_axi describes. In a four-state simulation, however,
+the divider's registers stay unknown until the first joint reset, so a
+chip-level simulation must start with both resets low together, or from a
+start state in which every register holds 0 or 1.
 
 While a domain is in reset its ports accept nothing. Count the ``clk`` edge
 at which ``rst_n`` is first sampled low as edge 0. Every core-domain port is

@@ -36,7 +36,7 @@ The testbench's workload run (uniform helper mix, accelerator latency 1 to
 Cause. With one assembled call per core the supply of issuable calls is the
 limit: a tile keeps requesting a port after a grant only if a second core has
 a call for it, and the power virus (latency 1 to 2) reached only 2,852. The
-plan's remedy, a second assembled-call register per core port, moved the
+remedy in the specification, a second assembled-call register per core port, moved the
 limit to the call table: at 16 slots a tile had fewer than two free slots in
 about 48% of cycles. The free-slot count then lagged one cycle behind the
 slot states. Counting a slot that is freed in the current cycle as free for
@@ -44,7 +44,7 @@ the next request closed the gap.
 
 Fix. Second assembled-call register and the exact free-slot count, at
 ``CALLS_IN_FLIGHT`` 16: 2,860, and 2,854 to 2,881 over seeds 1 to 5. The
-Python throughput model of the plan agrees on the trend (2,829 at 16 with
+Python throughput model agrees on the trend (2,829 at 16 with
 one register, 2,930 with two). The tile grows to 26,733 cells, 14% over the
 specification's estimate, which the size check allows.
 

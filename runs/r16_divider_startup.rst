@@ -26,8 +26,9 @@ The input delay counts from the mean ``clk_axi`` arrival (486 ps at SS), and
 ``-ignore_clock_latency`` keeps that part, so 1,500 ps left no room. Hold on
 the same path was -63.7 ps, because hold repair adds no delay to a path that
 misses setup. The bound is now one ``clk_axi`` period (2,239.6 ps). R17 met
-the path (setup +416 ps, hold +28 ps at SS) and showed -3.8 ps on core port
-paths, which came from the flow reading the SDC on estimated wires, where
+the path (setup +416 ps, hold +28 ps at SS) and missed setup by a few ps on
+core port paths (worst -4.7 ps in the flow's own extraction, table below),
+which came from the flow reading the SDC on estimated wires, where
 the register nearest the mean arrival was 45 ps late. The routed stage now
 reads the SDC again after extraction, as sign-off does.
 
