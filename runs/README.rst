@@ -462,3 +462,83 @@ this file give the cause and fix of each.
      - \-
      - \-
      - ``r42_ir_before.rst``
+   * - R45
+     - tile
+     - lock, design, bench, coverage and mutants with the bench of ``9f677c4``, pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r45_reset_tests.rst``
+   * - R46
+     - top
+     - lock, design, bench, coverage and mutants with the bench of ``9f677c4``, pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r45_reset_tests.rst``
+   * - R47
+     - tile
+     - ``drc`` with ``--seed`` 2, 3 and 4 on the layout of ``6800de2``, pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,224
+     - ``r45_reset_tests.rst``
+   * - R48
+     - top
+     - ``drc`` with ``--seed`` 2, 3 and 4 on the layout of ``6800de2``, pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91,186
+     - ``r45_reset_tests.rst``
+   * - R49
+     - tile
+     - ``make signoff`` from a clean checkout at ``2067647``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r45_reset_tests.rst``
+   * - R50
+     - top
+     - ``make signoff`` from a clean checkout at ``2067647``, SIGNOFF PASS, own checks pass
+     - +17.7
+     - 0
+     - +13.6 (FF; +8.5 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r45_reset_tests.rst``
+   * - R51
+     - tile
+     - release run (``--release``) at ``2067647``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r45_reset_tests.rst``
+   * - R52
+     - top
+     - release run (``--release``) at ``2067647``, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r45_reset_tests.rst``

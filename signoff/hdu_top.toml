@@ -3,7 +3,7 @@ include = ["signoff/hdu_top.limits.toml", "signoff/hdu_top_bumps.toml"]
 design = "design.json"
 # The constraint audit searches from each of the 7,985 ports twice, one search at a time. Each search
 # from an input took about 330 ms in the timer on this top, with the input delays set from the
-# mean-arrival helper or from a plain clock alike, and the whole audit took 53 to 63 minutes
+# mean-arrival helper or from a plain clock alike, and the whole audit took 50 to 63 minutes
 # against the default time-out of 60.
 patience = 2
 
