@@ -48,7 +48,8 @@ equivalence-placed: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_enable.v
 
 # Landing checks
-ci: function function-tile bench-cases early floorplan-check equivalence-placed formal formal-cases model-test
+ci: function function-tile bench-cases reset-starts reset-starts-case early floorplan-check equivalence-placed formal formal-cases \
+  model-test
 	@echo "ci: every landing check ran"
 
 # Whole sign-off at both levels, tile first, then the own checks on its runs
@@ -58,6 +59,20 @@ signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps
 	$(SIGNOFF) run signoff/hdu_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Power-up from drawn start states: the reset run from RESET_STARTS_SEEDS random start states in each of
+# its three power-up forms, all of which must pass, and the same sweep on a divider that only a joint
+# reset loads, on which some run must fail
+RESET_STARTS_SEEDS = 32
+RESET_STARTS_JOBS = 4
+RESET_STARTS_CASE = tests/cases/divider_ring_no_start.patch
+
+.PHONY: reset-starts reset-starts-case
+reset-starts: build-dir
+	scripts/reset_starts.sh . build/reset-starts/good $(RESET_STARTS_SEEDS) $(RESET_STARTS_JOBS)
+
+reset-starts-case: build-dir
+	scripts/reset_starts.sh . build/reset-starts/case $(RESET_STARTS_SEEDS) $(RESET_STARTS_JOBS) $(RESET_STARTS_CASE)
 
 # Proof that axil_phase changes only at clk_axi edges, which its multicycle path needs
 .PHONY: formal formal-cases

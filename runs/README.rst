@@ -542,3 +542,14 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r45_reset_tests.rst``
+   * - R55
+     - top (RTL)
+     - ``make reset-starts``: 96 power-ups from drawn start states pass, and
+       22 of 96 fail on a bad divider
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r55_reset_starts.rst``
