@@ -542,6 +542,27 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r45_reset_tests.rst``
+   * - R53
+     - tile
+     - ``make signoff`` from a clean checkout at ``d9b174d``, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r53_clean_build.rst``
+   * - R54
+     - top
+     - ``make signoff`` from a clean checkout at ``d9b174d``, SIGNOFF PASS,
+       own checks pass; then ``make handoff`` and ``make ir-maps``
+     - +17.7
+     - 0
+     - +13.6 (FF; +8.5 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r53_clean_build.rst``
    * - R55
      - top (RTL)
      - ``make reset-starts``: 96 power-ups from drawn start states pass, and
