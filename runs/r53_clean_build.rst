@@ -25,16 +25,17 @@ Runs
      - Result
    * - R53
      - ``make signoff``: the tile's whole run
-     - SIGNOFF PASS, 28 passed; every figure as in R49 but the simulation
-       time and the mutants: 30 of 30 caught (R49: 29 of 30, survivor 23,
-       the mutant that only the extra run ``timeoutwrap`` catches). The
-       command notes that the twelve runs alone catch 96.7%, which is what
-       binds at a release
+     - SIGNOFF PASS, 28 passed; every figure as in R40 but the simulation
+       time (``report.json`` compared), mutants 30 of 30 with the extra run
+       ``timeoutwrap``; the command notes that the twelve runs alone catch
+       96.7%, which is what binds at a release
    * - R54
      - ``make signoff``: the top's whole run, then ``make own-checks``
-     - SIGNOFF PASS, 30 passed; every figure as in R50 but the simulation
-       time; the constraint audit (sdc, constrained, exceptions and clocks)
-       took 3,193 s. Every own check passes with the lines of R50
+     - SIGNOFF PASS, 30 passed; every figure as in R41 but the simulation
+       time and branch coverage, 100% in place of 99.2%, as in R50
+       (``report.json`` compared); the constraint audit (sdc, constrained,
+       exceptions and clocks) took 3,193 s. Every own check passes with the
+       lines of R50
    * - \-
      - ``make handoff``
      - Every one of the 72 comparisons of the stand-alone constraint files
@@ -57,7 +58,9 @@ Runs
      - ``make own-check-cases``
      - each own check fails on its bad input
 
-The whole sequence took 1 hour 46 minutes on 15 cores, with the landing
+R49's and R50's own reports were replaced by the release runs R51 and R52
+in the same folder, so the comparison is with the reports of R40 and R41,
+whose figures R49 and R50 repeat. The whole sequence took 1 hour 45 minutes on 15 cores, with the landing
 checks of ``48b1802`` running beside it for 19 minutes. The layouts are
 those of R49 and R50 (GDS SHA-256 ``5fbc969b...`` for the tile and
 ``84fc346a...`` for the top).
