@@ -247,6 +247,14 @@ ir-hotspots-tile:
 	$(PYTHON) scripts/ir_hotspots_tile.py $(RUN) $(RUN)/layout/final.def --netlist $(RUN)/layout/final.v \
 	  --pad-ports $(foreach pattern,$(HOLD_PAD_PORTS),'$(pattern)') --output $(RUN)/hotspots.txt
 
+# Cell classes of both levels, with cells, area and power each, and where their hold buffers sit
+TILE_LEF ?= build/hdu_tile/hdu_tile.lef
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(PYTHON) scripts/cell_breakdown.py $(TILE_RUN) $(TOP_RUN) --macro-lef $(TILE_LEF) --macro-run $(TILE_RUN) \
+	  --cell-lefs $(OWN_CELL_LEFS)
+
 # Short excerpt of the timing reports of make signoff, for runs/
 # Name the runs in TIMING_RUNS, such as TIMING_RUNS="R40 and R41"
 .PHONY: timing-excerpt
