@@ -219,21 +219,27 @@ ir-hotspots: ir-flat
 ir-draw: ir-hotspots
 	@for rail in VDD VSS; do \
 	  $(PYTHON) scripts/ir_map.py $(TILE_RUN)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$${rail}_repair.png \
-	    --shared $(IR_TILE_RUN_norepair)/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	    --shared $(IR_TILE_RUN_norepair)/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 \
+	    --title "$$rail drop, hdu_tile, after repair" || exit 1; \
 	  $(PYTHON) scripts/ir_map.py $(IR_TILE_RUN_norepair)/ir/$$rail.voltage.csv doc/images/hdu_tile_ir_$${rail}_norepair.png \
-	    --shared $(TILE_RUN)/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 || exit 1; \
+	    --shared $(TILE_RUN)/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_tile) --bin 6 \
+	    --title "$$rail drop, hdu_tile, before repair" || exit 1; \
 	  for pair in $(IR_PAIRS); do set -- $$pair; \
+	    when=$$(test $$1 = repair && echo after || echo before); \
 	    $(PYTHON) scripts/ir_map.py $$2/ir/$$rail.voltage.csv doc/images/hdu_top_ir_$${rail}_$$1.png \
-	      --shared $$3/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 || exit 1; \
+	      --shared $$3/ir/$$rail.voltage.csv --rail $$rail --width $(IR_MAP_WIDTH_hdu_top) --bin 6 \
+	      --title "$$rail drop, hdu_top, $$when repair" --bumps signoff/hdu_top_bumps.toml || exit 1; \
 	  done; \
 	done
 	@worst=$$(sed -n 's/^[A-Z]* ir placements: worst \(u_tile[0-9]*\) .*/\1/p' $(IR_FLAT)/norepair.log); \
 	test -n "$$worst" || { echo "ir-draw: no worst placement in $(IR_FLAT)/norepair.log"; exit 1; }; \
 	for rail in VDD VSS; do \
 	  for pair in $(IR_PAIRS); do set -- $$pair; \
+	    when=$$(test $$1 = repair && echo after || echo before); \
 	    $(PYTHON) scripts/ir_map.py $(IR_FLAT)/$$1/$$rail.voltage.csv doc/images/hdu_top_ir_placement_$${rail}_$$1.png \
 	      --prefix $$worst/ --shared $(IR_FLAT)/$$4/$$rail.voltage.csv \
-	      --rail $$rail --width $(IR_MAP_WIDTH_placement) --bin 6 || exit 1; \
+	      --rail $$rail --width $(IR_MAP_WIDTH_placement) --bin 6 \
+	      --title "$$rail drop, $$worst, $$when repair" --bumps signoff/hdu_top_bumps.toml || exit 1; \
 	  done; \
 	done
 
