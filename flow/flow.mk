@@ -54,6 +54,9 @@ export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+# The kit's hold cells are weak on purpose, so the bar on fractional drives keeps them out of
+# synthesis and of every repair but hold, which may use their RVT flavour
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ADDITIONAL_LEFS =
 export ADDITIONAL_LIBS =
 export FAST_ADDITIONAL_LIBS =

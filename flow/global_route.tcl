@@ -24,8 +24,10 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
     repair_design
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -warn_on_max_buffer_count
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   detailed_placement
   file delete -force $congestion
   global_route -end_incremental -congestion_report_file $congestion
