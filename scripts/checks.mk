@@ -74,6 +74,24 @@ own-clock-tree: own-kit
 	  $(call own_logged,$$log,$(call own_flat,scripts/clock_tree.tcl,$${corner},func,,)) || status=1; \
 	done; exit $$status
 
+# Flat hold at the tile pins without the tile's hold pad, and the pad of each port group that
+# it calls for; make pad-sizes writes that into the tile's SDC
+PAD_NEED_OUT ?= $(OWN_OUT)/pad_need
+PAD_SOURCE ?= the runs of make signoff
+PAD_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(PAD_NEED_OUT)/$(mode).$(corner).tsv))
+.PHONY: pad-need pad-sizes
+pad-need: own-kit
+	@for mode in func shift; do for corner in SS FF; do \
+	  echo "== pad need $${mode} $${corner}"; \
+	  log=$(PAD_NEED_OUT)/$${mode}.$${corner}.log; \
+	  $(call own_logged,$$log,$(call own_flat,scripts/pad_need.tcl,$${corner},$${mode},,$(PAD_NEED_OUT)/$${mode}.$${corner}.tsv)) \
+	    || exit 1; \
+	done; done
+	$(PYTHON) scripts/pad_sizes.py $(PAD_REPORTS) --sdc constraints/hdu_tile_func.sdc --source "$(PAD_SOURCE)"
+
+pad-sizes: pad-need
+	$(PYTHON) scripts/pad_sizes.py $(PAD_REPORTS) --sdc constraints/hdu_tile_func.sdc --source "$(PAD_SOURCE)" --write
+
 # SLVT share at each level
 own-vt-mix:
 	@status=0; \
