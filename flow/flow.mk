@@ -67,6 +67,8 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
 export NUM_CORES = $(THREADS)
+# Levels may keep setup repair from rebuilding logic and swapping pins
+export SKIP_PIN_SWAP = 0
 
 include flow/$(LEVEL).mk
 

@@ -23,7 +23,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   if {$::env(GLOBAL_ROUTE_REPAIR_DESIGN)} {
     repair_design
   }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}[pin_swap_option]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -warn_on_max_buffer_count

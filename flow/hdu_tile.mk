@@ -66,6 +66,10 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 
+# Setup repair keeps the synthesized logic. The tile meets setup with room, and rebuilt cones
+# only add cells and time to the equivalence check.
+export SKIP_PIN_SWAP = 1
+
 # Timing repair after the tree
 # The hold margin covers the few ps by which hold inside the tile reads
 # worse in flat timing than alone.

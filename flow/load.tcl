@@ -180,3 +180,8 @@ proc count_markers {report} {
   close $handle
   return $markers
 }
+
+# Return the setup repair's option that keeps logic and pin order, where the level asks for it
+proc pin_swap_option {} {
+  return [expr {$::env(SKIP_PIN_SWAP) ? "-skip_pin_swap" : ""}]
+}

@@ -203,7 +203,7 @@ detailed_placement
 # Repair setup on the placed netlist
 if {$::env(REPAIR_TIMING_AT_PLACE)} {
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 {*}[pin_swap_option]
   detailed_placement
 }
 check_placement -verbose
