@@ -1,7 +1,10 @@
 # Routed extraction and repair hooks
 
-# Repair setup and hold on the extracted wires and route the new cells, with the router's own ECO loop
+# Repair setup and hold on the extracted wires and route the new cells, with the router's own ECO loop.
+# The cures of nets that switching neighbours throw are left out: at the top they buffered some 3,100
+# nets over and into the tiles, for edges that no Liberty or SDC limit asks for, and cost 12 ps of setup.
 proc repair_routed {setup_margin hold_margin rounds} {
+  set_signoff_parts -noise_cures 0
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $rounds
 }
 
