@@ -17,9 +17,7 @@ report_corner_timing 8_route_shift_before
 
 # Aim past zero by the shift hold margin, since the flat view counts the mean arrival over the
 # tiles' registers too and so moves the port budgets earlier than the top alone sees them
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_routed_hold $::env(SHIFT_HOLD_MARGIN) $::env(SHIFT_HOLD_ROUNDS)
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 report_corner_timing 8_route_shift
 
 # Give later commands the mission mode again
