@@ -625,6 +625,18 @@ leaves 1,085.8 ps to share between the tile and the top.
      - 265.8 ps
      -
 
+Hold at the tile's registered pins is budgeted at 0 ps from the registers'
+mean clock arrival, as at the block's ports. The tile adds a hold pad to a
+port group where flat timing across the hierarchy finds that short. The pad
+of each group is what its worst flat hold path, without the pad, lacks of
+8 ps (the hold uncertainty), at FF and SS in both modes. ``make pad-sizes``
+derives it from the flat timing of the signed-off runs and writes it into the
+tile's SDC. Only the core inputs need a pad, of 22 ps, because their budget
+counts from the block's ports, which share no clock path with the tile's
+registers, so the top's clock tree and its derates count in full. The paths
+to and from the top's registers share the tree with the tile down to the
+column buffer or above, and the common-path credit leaves them enough. The figures are in the run records of release 1.1.
+
 In ``shift`` mode every data port is budgeted on ``scan_clk`` with 0 ps of
 hold from the registers' mean clock arrival. The register file is clocked
 through the divider's gate, about 50 ps after that mean at FF, so the
@@ -675,6 +687,12 @@ the middle of each strip-facing edge) and the register groups of the top.
      - 580 ps plus up to 134 ps for the divider's gate and the register
        file's branch
      - 714 ps
+
+Each tile clock pin has a buffer of its own at the strip edge, fed from the
+H-tree's column buffer. The column registers beside the tiles hang on the same
+column buffer, and the other top registers that exchange data with the tiles
+(return lanes, allocator, register file) serve all eight and part from the
+tiles' branches at the column buffers or above.
 
 The top's own registers are balanced to the tile's internal latency, and
 flat timing checks the result. Skew is held to 100 ps over all registers of

@@ -49,20 +49,14 @@ proc gated_nets {net} {
 
 # Add a tap for a group's plain registers and one for its clock gates, each at the
 # mean place of its sinks, and return the nets that the tree builder is to work from
-proc add_taps {sinks column side input {gates_input ""}} {
+proc add_taps {sinks column side input} {
   if {![dict exists $sinks $column,$side]} {
     return {}
   }
-  set groups [dict create tap {} gates {} gates_tile {}]
+  set groups [dict create tap {} gates {}]
   foreach member [dict get $sinks $column,$side] {
-    set inst [[lindex $member 0] getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      dict lappend groups tap $member
-    } elseif {$gates_input ne "" && [string match g_column* [$inst getName]]} {
-      dict lappend groups gates_tile $member
-    } else {
-      dict lappend groups gates $member
-    }
+    set master [[[[lindex $member 0] getInst] getMaster] getName]
+    dict lappend groups [expr {[string match ICG* $master] ? "gates" : "tap"}] $member
   }
   set nets {}
   dict for {kind members} $groups {
@@ -71,8 +65,7 @@ proc add_taps {sinks column side input {gates_input ""}} {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    set driver [expr {$kind eq "gates_tile" ? $gates_input : $input}]
-    set tap_net [add_clock_buffer clock_${kind}_${column}_$side $::env(TAP_BUFFER) $x $y $driver]
+    set tap_net [add_clock_buffer clock_${kind}_${column}_$side $::env(TAP_BUFFER) $x $y $input]
     foreach member $members {
       set iterm [lindex $member 0]
       $iterm disconnect
@@ -173,7 +166,6 @@ foreach half {0 1} {
     set column_net [add_clock_buffer clock_column_$column $::env(TRUNK_BUFFER) $column_x $centre_y $half_net]
 
     # Feed each tile's clock pin from a buffer at the strip edge beside it
-    set side_nets [dict create]
     foreach pin $tile_pins {
       lassign $pin iterm x y
       if {$x != $column_x} {
@@ -185,16 +177,12 @@ foreach half {0 1} {
       $iterm disconnect
       $iterm connect $tile_net
       lappend tile_nets $tile_net
-      dict set side_nets $side $tile_net
     }
 
     # Feed each octant's plain registers from one tap and its clock gates from another,
-    # so that the registers behind each gate can be balanced on their own. The column
-    # register's gates get a tap of their own on the tile's clock buffer, since the column
-    # register takes the tile's issued calls, and the two then share their clock path up
-    # to the tile's pin.
+    # so that the registers behind each gate can be balanced on their own
     foreach side {north south} {
-      lappend clock_nets {*}[add_taps $sinks $column $side $column_net [dict get $side_nets $side]]
+      lappend clock_nets {*}[add_taps $sinks $column $side $column_net]
     }
   }
 }
