@@ -14,6 +14,10 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc
 # Hold repair on a routed level, sourced by the layout's mode hooks
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 
+# Hold repair before routing keeps nothing in hand at ends that meet the margin, where the level
+# sets HOLD_PAD_MET = 0
+export HOLD_REPAIR_OPTIONS = $(if $(filter 0,$(HOLD_PAD_MET)),-hold_missed_only)
+
 # Cells kept out of synthesis
 # The platform's weak cells stay barred as in the router's repair. Flip-flops are limited to DFFHQN, whose
 # scan twin SDFH the physical flow swaps in after the floorplan. Clock gates come only from the RTL.
