@@ -69,6 +69,8 @@ export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
 export NUM_CORES = $(THREADS)
 # Levels may keep setup repair from rebuilding logic and swapping pins
 export SKIP_PIN_SWAP = 0
+# Levels may keep hold repair from padding ends that meet the hold margin
+export HOLD_PAD_MET = 1
 
 include flow/$(LEVEL).mk
 

@@ -154,6 +154,8 @@ export SETUP_MARGIN = 10
 # as a hold miss rather than as a crowded route
 export HOLD_BUFFER_PERCENT = 15
 export HOLD_MARGIN = 5
+# Ends that meet the margin get no more, since the scan links take their shift margin at routing anyway
+export HOLD_PAD_MET = 0
 
 # Global route
 # Signals use M2 to M7, and M8 and M9 carry only the supply mesh
