@@ -201,6 +201,6 @@ The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
 own document) all pass on the RTL. Both protocol models pass, and they report
 the faults of rows 2 and 8 when those are put back. Rows 10 and 11 rest on
 layout runs, which are recorded under ``runs/``: the allocation loop met
-timing with +109 ps at placement, and the worst tile placement drops 1.07%
-at 1.25 times the virus power in the flat analysis of the final layout
-(R41), against 3%.
+timing with +109 ps at placement, and the worst tile placement drops 1.13%
+at 1.25 times the virus power in the flat analysis of the layouts of release
+1.1 (R69; 1.07% in release 1.0.3, R41), against 3%.

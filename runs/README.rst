@@ -574,3 +574,163 @@ this file give the cause and fix of each.
      - \-
      - \-
      - ``r55_reset_starts.rst``
+   * - R56
+     - tile, top
+     - flat hold at the tile pins without the pad, on the release layouts (R53, R54)
+     - \-
+     - \-
+     - +46.1 (FF, core inputs); -31.4 without the pad
+     - \-
+     - \-
+     - \-
+     - ``r56_power_recovery.rst``
+   * - R57
+     - tile
+     - pad by port group (20 ps on core inputs) and hold cells; sign-off slack, electrical, power and IR
+     - +51.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r56_power_recovery.rst``
+   * - R58
+     - top
+     - on R57's tile, column gates on the tile buffers; sign-off slack, electrical and power
+     - +18.8
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R59
+     - top
+     - as R58 without setup repair at placement; flow only
+     - +30.8 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R60
+     - tile
+     - as R57 with its logic kept in setup repair; flow only
+     - +29.7 (flow)
+     - 0
+     - +6.6 (FF, flow)
+     - 0
+     - 0
+     - 7,224
+     - ``r56_power_recovery.rst``
+   * - R61
+     - tile, top
+     - pad of 22 ps; top routed with the crosstalk cures; flow only
+     - -5.6 (top, flow)
+     - -8.8
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R62
+     - top
+     - crosstalk cures off, shift hold with hold cells; flow only
+     - +2.1 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R63
+     - tile, top
+     - hold repair without padding of met ends at both levels; flow only
+     - +24.9 tile, +8.6 top (flow)
+     - 0
+     - +0.2 tile (FF, flow)
+     - 0
+     - 0
+     - \-
+     - ``r56_power_recovery.rst``
+   * - R64
+     - tile
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r56_power_recovery.rst``
+   * - R65
+     - top
+     - whole sign-off with ``--record`` on the layout with the column gates on the tile buffers, stopped after the flat clock check
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R66
+     - top
+     - column gates back on the column buffer; flow only
+     - +8.3 (flow)
+     - 0
+     - +12.2 (FF, flow)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R67
+     - top
+     - whole sign-off with ``--record``, no padding of met hold ends, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF; +1.8 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R68
+     - tile
+     - ``make signoff`` from a clean checkout at ``9fcae09``, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r56_power_recovery.rst``
+   * - R69
+     - top
+     - ``make signoff`` from a clean checkout at ``9fcae09``, SIGNOFF PASS, own checks pass; then ``make handoff`` and ``make ir-maps``
+     - +5.6
+     - 0
+     - +9.6 (FF; +1.8 flat)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
+   * - R70
+     - tile
+     - release run (``--release``) at ``9fcae09``, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,224
+     - ``r56_power_recovery.rst``
+   * - R71
+     - top
+     - release run (``--release``) at ``9fcae09``, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 91,186
+     - ``r56_power_recovery.rst``
