@@ -476,6 +476,18 @@ fewer where they fell by 1,859, and every target of the specification at
 both levels and flat, with the outlines unchanged. The margins are thinner,
 as the README's known weaknesses say.
 
+IR maps
+-------
+
+``make ir-maps`` after R68 and R69, in the same clean checkout, built both
+levels again without their hot-spot repair, judged their power and IR, and
+redrew the twelve maps in ``doc/images``, now with a colour scale in mV, a
+title and, at the top and the worst placement, the bump sites. Without the
+repair the tile drops 0.32% (VDD), the top 1.65% (VSS), and the worst
+placement in the flat analysis is u_tile3 VDD at 1.47% at 1.25 times; with
+it, 0.24%, 1.20% and 1.13%. ``make own-check-cases`` passed in the same
+checkout.
+
 Not run
 -------
 
