@@ -10,6 +10,7 @@ SIGNOFF_OUT = build/signoff-runs
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 include scripts/checks.mk
 
 .PHONY: all ci function function-tile early early-tile early-top floorplan-check equivalence-placed signoff build-dir
