@@ -7,6 +7,29 @@ three accelerators (checksum difference, timestamp, redirect) and returns the
 ports and registers of ``hdu_top``, and at the ports of the hardened tile
 ``hdu_tile``, in enough detail to build a testbench from it.
 
+It describes revision 2 of the block, which release 1.2 delivers. Revision 2
+differs from revision 1 (releases 1.0 to 1.1) only in its register file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - ``ID``
+     - reads ``0x4844_5501``
+     - reads ``0x4844_5502``
+   * - Write to ``COUNT_TIMEOUT``, ``COUNT_LATE`` or ``COUNT_STRAY``
+     - changes nothing, answers OKAY
+     - with any ``axil_wstrb`` bit set, clears that counter at the write's
+       acceptance edge and answers OKAY (section Clearing the event
+       counters); with all strobes low, changes nothing and answers OKAY
+   * - Ports, pins, timing budgets, reset behaviour of everything else
+     - as revision 2
+     - unchanged
+
+Software tells the revisions apart by ``ID``.
+
 All signals are active high unless the name ends in ``_n`` or ``aresetn``.
 Every transfer follows the valid/ready rule: a transfer happens on a rising
 clock edge at which both valid and ready are high, a sender never withdraws
@@ -360,6 +383,9 @@ Where requests meet on one resource, the outcome is as follows.
        after ``axil_bvalid`` has risen for the write sees the new entry.
    * - An AXI4-Lite read and write of one register accepted together
      - The read returns the value before the write.
+   * - A read and a clearing write of one event counter accepted together
+     - The read returns the value before the clear. The value read plus the
+       counter's later value account for every event exactly once.
    * - A reset in mid-transfer
      - The transfer is abandoned; see Reset behaviour.
 
@@ -438,8 +464,8 @@ answer OKAY.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x4844_5501``
-     - identification
+     - ``0x4844_5502``
+     - identification: revision 2 (revision 1 reads ``0x4844_5501``)
    * - ``0x004``
      - ``CONTROL``
      - RW
@@ -458,19 +484,19 @@ answer OKAY.
      - ``WEIGHTn`` bits ``4k+3:4k`` are the weight of core ``8n+k``
    * - ``0x020``
      - ``COUNT_TIMEOUT``
-     - RO
+     - RO, WC
      - 0 (``rst_n``)
-     - calls completed with -ETIMEDOUT, wraps at 2^32
+     - calls completed with -ETIMEDOUT, wraps at 2^32; a write clears it
    * - ``0x024``
      - ``COUNT_LATE``
-     - RO
+     - RO, WC
      - 0 (``rst_n``)
-     - late responses
+     - late responses; a write clears it
    * - ``0x028``
      - ``COUNT_STRAY``
-     - RO
+     - RO, WC
      - 0 (``rst_n``)
-     - stray responses
+     - stray responses; a write clears it
    * - ``0x02C``
      - ``HELD``
      - RO
@@ -486,6 +512,46 @@ answer OKAY.
 The event counters and ``HELD`` belong to the core domain and are cleared by
 ``rst_n``; the other registers belong to the AXI4-Lite domain. Where two
 valid routing entries hold one ``helper_id``, the lower-numbered one is used.
+RO, WC marks a counter that software reads and that a write clears. ``ID`` and ``HELD`` stay
+read-only: a write to them changes nothing and answers OKAY.
+
+Clearing the event counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``COUNT_TIMEOUT``, ``COUNT_LATE`` or ``COUNT_STRAY`` with any
+``axil_wstrb`` bit set clears that counter. The data is ignored and the write
+answers OKAY. A write with all four strobes low changes nothing and answers
+OKAY. Each counter is cleared only by a write to its own address.
+
+Call the ``clk_axi`` edge at which the write is accepted (``axil_awvalid``,
+``axil_awready``, ``axil_wvalid`` and ``axil_wready`` all high) edge W; it is
+also a ``clk`` edge. The counter clears at ``clk`` edge W and at no other
+edge. The events that the counter adds at edge W are kept: after edge W it
+holds exactly those, and it counts on from there. ``axil_bvalid`` for the
+write rises at the next ``clk_axi`` edge after W, two ``clk`` cycles later.
+
+A read returns the counter's value before the ``clk_axi`` edge at which the
+read is accepted, as every read does. So a read accepted at edge W returns
+the value before the clear, and a read accepted at a later ``clk_axi`` edge
+R, in particular any read accepted after ``axil_bvalid`` of the clearing
+write has been seen, returns the events added at ``clk`` edges W to R-1. A
+counter that adds one event at every ``clk`` edge therefore reads R-W,
+counted in ``clk`` cycles. The read at edge W and any later read account for
+every event exactly once, with none lost or counted twice across the clear.
+
+Resets and clears:
+
+- ``rst_n`` clears the counters as before. A clearing write accepted while
+  the core domain is in reset answers OKAY and has no further effect.
+- ``axil_aresetn`` alone leaves the counters counting: neither the reset nor
+  its release clears them. A clearing write accepted before the AXI4-Lite
+  domain takes its reset has cleared its counter, whether or not its
+  response is lost with the reset. Since the edge at which the domain stops
+  accepting transfers is free within the window of section Reset behaviour,
+  a clearing write whose response the reset loses may or may not have
+  cleared its counter: read the counter again after the reset.
+- A write accepted in the first ``clk_axi`` cycle after either reset ends
+  clears as at any other time.
 
 Scan
 ----
