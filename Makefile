@@ -13,14 +13,15 @@ include model/model.mk
 include eco/eco.mk
 include scripts/checks.mk
 
-.PHONY: all ci function function-tile early early-tile early-top floorplan-check equivalence-placed signoff build-dir
+.PHONY: all ci function function-tile function-eco early early-tile early-top floorplan-check equivalence-placed signoff \
+  own-checks-eco build-dir
 
 # Build folder
 # A clean checkout has no build link, so the folder is made in place.
 build-dir:
 	@test -e build || mkdir -p build
 
-all: build-dir hdu_tile-gds hdu_top-gds
+all: build-dir hdu_tile-gds hdu_top-gds hdu_top_eco-gds
 
 # Testbench, coverage and mutants on RTL
 function: build-dir
@@ -28,6 +29,10 @@ function: build-dir
 
 function-tile: build-dir
 	$(SIGNOFF) run signoff/hdu_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_tile
+
+# Revision 2's patched sources and bench
+function-eco: build-dir eco-sources
+	$(SIGNOFF) run signoff/hdu_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco
 
 # Constraints and taps on the placed levels
 early-tile: build-dir hdu_tile-place
@@ -53,13 +58,27 @@ ci: function function-tile bench-cases reset-starts reset-starts-case early floo
   model-test
 	@echo "ci: every landing check ran"
 
-# Whole sign-off at both levels, tile first, then the own checks on its runs
-signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps
-	@status=0; \
+# Whole sign-off at both levels and of the ECO'd top, then the own checks on the ECO'd top
+# The tile goes first. The two tops run side by side, the second a few minutes later, since each
+# spends most of its hour in the constraint audit on one core and their peaks of memory would meet.
+SIGNOFF_STAGGER = 300
+ECO_RUN = $(SIGNOFF_RUNS)/hdu_top_eco
+ECO_OWN_OUT = build/signoff-own-eco
+
+signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps hdu_top_eco-gds eco-sources eco-synth
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	$(SIGNOFF) run signoff/hdu_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/hdu_top.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/hdu_top.toml > $(SIGNOFF_OUT)/hdu_top.log 2>&1 & top=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	$(SIGNOFF) run signoff/hdu_top_eco.toml > $(SIGNOFF_OUT)/hdu_top_eco.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(SIGNOFF_OUT)/hdu_top.log; \
+	wait $$eco || status=1; cat $(SIGNOFF_OUT)/hdu_top_eco.log; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
+
+# The project's own checks on the delivered top, the ECO'd one
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks TOP_RUN=$(ECO_RUN) OWN_OUT=$(ECO_OWN_OUT)
 
 # Power-up from drawn start states: the reset run from RESET_STARTS_SEEDS random start states in each of
 # its three power-up forms, all of which must pass, and the same sweep on a divider that only a joint
@@ -148,14 +167,22 @@ bench-cases: build-dir
 HANDOFF = build/handoff
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk
 
+# The delivered top is the ECO'd one. Its views are written from its folder, whose layout the ECO
+# stage made, so that make is told not to remake the layout there (-o). Its pins must be release
+# 1.1's, whose abstract is written for the comparison.
+ECO_HANDOFF = B=$(ECO_RESULTS) SIGNOFF_PARASITICS=$(ECO_RUN)/parasitics \
+  $(foreach file,final.odb final.def final.v,-o $(ECO_RESULTS)/$(file))
+
 .PHONY: handoff
-handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
+handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps hdu_top_eco-gds
 	$(HANDOFF_MAKE) LEVEL=hdu_tile NUM_CORES=$(THREADS) handoff-views
-	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) handoff-views
+	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) build/hdu_top/hdu_top.lef
+	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) $(ECO_HANDOFF) handoff-views
+	$(PYTHON) scripts/lef_pins.py build/hdu_top/hdu_top.lef $(ECO_RESULTS)/hdu_top.lef
 	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-constraints
-	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-constraints
+	$(HANDOFF_MAKE) LEVEL=hdu_top $(ECO_HANDOFF) handoff-constraints
 	rm -rf $(HANDOFF)
-	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-copy HANDOFF_DIR=$(HANDOFF)
+	$(HANDOFF_MAKE) LEVEL=hdu_top $(ECO_HANDOFF) handoff-copy HANDOFF_DIR=$(HANDOFF)
 	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-copy HANDOFF_DIR=$(HANDOFF)/tile
 	cp signoff/hdu_top_bumps.toml $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -14,6 +14,32 @@ which the throughput goal needs, grew the synthesized tile to 26,733 cells,
 and the top synthesizes to about 29,500 cells of its own (see the run
 records).
 
+This document describes revision 2 of the block, which release 1.2
+delivers. Revision 2 adds a clear of the three event counters by a register
+write and reads ``0x4844_5502`` from ``ID``. It is made by a functional ECO
+on release 1.1's routed top, so its tiles, outline, pins, placed cells and
+clock tree are those of release 1.1 (section Revision 2 by ECO).
+
+.. list-table:: Revision 2 against revision 1
+   :header-rows: 1
+
+   * - Item
+     - Revision 1 (releases 1.0 to 1.1)
+     - Revision 2 (release 1.2)
+   * - ``ID``
+     - ``0x4844_5501``
+     - ``0x4844_5502``
+   * - ``COUNT_TIMEOUT``, ``COUNT_LATE``, ``COUNT_STRAY``
+     - read-only, cleared by ``rst_n``
+     - also cleared by a write with any strobe set, at the write's
+       acceptance edge
+   * - Top layout
+     - built by the flow from the frozen RTL
+     - release 1.1's routed top with 137 added cells
+   * - Tiles, pins, outline, clock tree, timing budgets
+     - as listed below
+     - unchanged
+
 The ports, the register map and the outcome of each case in which requests
 meet are given in *Masbate-HDU interface*. This document gives the
 architecture behind them, and the sizes and budgets that the implementation
@@ -25,7 +51,8 @@ is built to.
    * - Item
      - Name
    * - Levels (sign-off configurations)
-     - ``hdu_tile``, ``hdu_top``
+     - ``hdu_tile``, ``hdu_top`` (revision 1's top), ``hdu_top_eco``
+       (revision 2's top, the delivered one)
    * - Tile instances
      - ``u_tile0`` to ``u_tile7``, instantiated by name. Tiles 0 to 3 form
        the north row from west to east, tiles 4 to 7 the south row.
@@ -858,3 +885,67 @@ reason from a report, a review or a failing test, named in its commit
 message. The outline of each level is fixed with it, as a goal of the
 specification's limits (tile 7,150 to 7,300 um2, top 90,300 to 92,100
 um2).
+
+Revision 2 by ECO
+-----------------
+
+Revision 2 changes the register file after release 1.1 was signed off, so
+it is made the way a frozen block is changed: as an edit of the top's routed
+database, and not by building the top again. The frozen RTL, testbench,
+constraints and flow stay as released, and ``make`` still builds release
+1.1's databases byte for byte. The RTL change and the testbench change are
+patches in ``eco/``, which ``make eco-sources`` applies to copies under
+``build/eco``.
+
+The clear needs no new register. An accepted write is marked by the write's
+own ready register, which is high for exactly the ``clk_axi`` cycle before
+the write's acceptance edge, and its address and strobe registers hold the
+write. The divider's gate enable is high in the ``clk`` cycle before each
+``clk_axi`` edge, so it picks the acceptance edge out of the two ``clk``
+edges in that cycle. A counter's clear is then
+
+    ``write_ready`` and ``axil_reset_n`` and the core reset released and the
+    gate enable and any strobe and the counter's address
+
+and at that edge the accumulator loads the events of the edge in place of
+its sum. The path from the write registers on ``clk_axi`` to the
+accumulators on ``clk`` is timed as one ``clk`` cycle, as every path
+between the two clocks is, and needs no exception.
+
+The edit is made at the accumulators' D pins and at the ID constant's term
+of the read multiplexer, so the old adders and the rest of the logic stay:
+
+.. list-table:: The edit (``flow/hdu_top_eco_edit.tcl``)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Clear decode from the write registers, the AXI4-Lite domain's reset
+       register, the counters' core reset and the divider's gate enable
+     - 11
+   * - A buffer for each group of up to 12 of a clear's 37 or 38 loads
+     - 12
+   * - Gate at each accumulator's D pin: an AND on the sum for the high
+       bits, an AND-OR that takes the total's register on a clear for the
+       low bits (6, 5 and 5)
+     - 112
+   * - ``ID``: the address decode's term moves from bit 0 of the read
+       value to a new OR gate on bit 1, and bit 0's input is tied low
+     - 2
+
+Copying the changed registers' whole fan-in cones from a new synthesis
+would have brought in three 32-bit adders and the read multiplexer again:
+the 98 changed registers' cones hold 508 cells in revision 2's netlist
+(``scripts/fanin_cells.py``), and the old cones would have had to leave a
+placement that the ECO keeps. The edit adds 137 cells, under the goal of
+250.
+
+The ECO stage (``make hdu_top_eco``, ``flow/eco.tcl``) makes one round in
+this order: the fill is removed, an incremental global route is opened, the
+edit is made and its new cells are placed by their neighbours, each clear's
+loads are buffered, detailed placement runs with every start cell locked,
+the wires of each net whose pins changed are destroyed, the incremental
+route is closed, and the detailed route, antenna check, fill, netlist, DEF,
+parasitics and GDS follow. The sign-off configuration ``hdu_top_eco`` has
+the top's limits and bumps, and a frozen table that keeps the ports, pins,
+pin order, outline, placement and clock tree of release 1.1's routed top.

@@ -212,4 +212,7 @@ own-check-cases: own-kit
 	$(call own_case,scan_wrong_length,\
 	  $(MAKE) --no-print-directory own-scan SCAN_CASE=tests/cases/scan_wrong_length.txt,\
 	  ^FAIL scan: 1 of); \
+	$(call own_case,lef_pins_moved,\
+	  $(PYTHON) scripts/lef_pins.py tests/cases/lef_pins_moved/released.lef tests/cases/lef_pins_moved/moved.lef,\
+	  ^FAIL lef pins: 1 differences, first pins_case pin data_out.0. shapes differ); \
 	exit $$status
