@@ -54,7 +54,7 @@ equivalence-placed: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_enable.v
 
 # Landing checks
-ci: function function-tile bench-cases reset-starts reset-starts-case early floorplan-check equivalence-placed formal formal-cases \
+ci: function function-tile function-eco bench-cases eco-bench-cases reset-starts reset-starts-case early floorplan-check equivalence-placed formal formal-cases \
   model-test
 	@echo "ci: every landing check ran"
 
@@ -122,7 +122,8 @@ formal-cases: build-dir
 # fourth column gives a start state drawn with a seed (random:SEED), as the runs that power up
 # with one reset alone need, since only a joint reset clears an unknown divider.
 BENCH_CASES ?= tests/cases/bench_cases.tsv
-BENCH_CASES_DIR = build/bench-cases
+BENCH_CASES_DIR ?= build/bench-cases
+BENCH_SOURCES ?= .
 BENCH_MODELS = $(OWN_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench_case_sim = if [ -n "$$start" ]; then \
     $(call own_simulate_random,rtl,files.f,hdu_tb,$$args +period_ns=1.1198,$$(echo "$$start" | cut -d: -f2),hdu_top); \
@@ -133,7 +134,7 @@ bench-cases: build-dir
 	@test -r $(BENCH_MODELS) || { echo "bench-cases: cannot run, no cell models $(BENCH_MODELS)"; exit 2; }
 	@test -r $(BENCH_CASES) || { echo "bench-cases: cannot run, no table $(BENCH_CASES)"; exit 2; }
 	@rm -rf $(BENCH_CASES_DIR) && mkdir -p $(BENCH_CASES_DIR)/good && \
-	  cp -r rtl tests $(BENCH_CASES_DIR)/good/ && \
+	  cp -r $(BENCH_SOURCES)/rtl $(BENCH_SOURCES)/tests $(BENCH_CASES_DIR)/good/ && \
 	  printf '%s\n' $(abspath $(BENCH_MODELS)) rtl/hdu_pkg.sv $(filter-out rtl/hdu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	    $(sort $(wildcard tests/hdu_*.sv)) > $(BENCH_CASES_DIR)/good/files.f
 	@tab=$$(printf '\t'); status=0; count=0; \
@@ -149,7 +150,7 @@ bench-cases: build-dir
 	      echo "bench-cases: $$args fails on the unchanged design ($$good)"; status=1; continue; fi; \
 	  fi; \
 	  dir=$(BENCH_CASES_DIR)/$${case%.*}$$(echo "$$start" | tr -c 'a-z0-9\n' '_'); rm -rf "$$dir" && mkdir -p "$$dir" && \
-	  cp -r rtl tests $(BENCH_CASES_DIR)/good/files.f "$$dir"/ && \
+	  cp -r $(BENCH_SOURCES)/rtl $(BENCH_SOURCES)/tests $(BENCH_CASES_DIR)/good/files.f "$$dir"/ && \
 	  (cd "$$dir" && patch -s -p1 < $(CURDIR)/tests/cases/$$case) || { echo "bench-cases: $$case does not apply"; status=1; continue; }; \
 	  (cd "$$dir" && $(bench_case_sim)) < /dev/null > "$$dir/run.log" 2>&1; result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q '^BENCH FAIL' "$$dir/run.log" && grep -q -F -- "$$message" "$$dir/run.log"; then \
@@ -160,6 +161,12 @@ bench-cases: build-dir
 	done < $(BENCH_CASES); \
 	test $$count -gt 0 || { echo "bench-cases: no case in $(BENCH_CASES)"; status=1; }; \
 	exit $$status
+
+# The same on revision 2: each case is a patch of the patched copies
+.PHONY: eco-bench-cases
+eco-bench-cases: build-dir eco-sources
+	@$(MAKE) --no-print-directory bench-cases BENCH_SOURCES=$(ECO_SOURCES) BENCH_CASES=tests/cases/eco_bench_cases.tsv \
+	  BENCH_CASES_DIR=build/eco-bench-cases
 
 # Hand-off views for chip integration
 # The parasitics come from the sign-off command's own extraction, so make signoff must have run on

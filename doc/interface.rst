@@ -24,9 +24,10 @@ differs from revision 1 (releases 1.0 to 1.1) only in its register file:
      - with any ``axil_wstrb`` bit set, clears that counter at the write's
        acceptance edge and answers OKAY (section Clearing the event
        counters); with all strobes low, changes nothing and answers OKAY
-   * - Ports, pins, timing budgets, reset behaviour of everything else
-     - as revision 2
-     - unchanged
+   * - Everything else: ports, pins, timing budgets, resets, other
+       registers
+     - as described here
+     - the same
 
 Software tells the revisions apart by ``ID``.
 
@@ -486,17 +487,18 @@ answer OKAY.
      - ``COUNT_TIMEOUT``
      - RO, WC
      - 0 (``rst_n``)
-     - calls completed with -ETIMEDOUT, wraps at 2^32; a write clears it
+     - calls completed with -ETIMEDOUT, wraps at 2^32; a write with any
+       strobe set clears it
    * - ``0x024``
      - ``COUNT_LATE``
      - RO, WC
      - 0 (``rst_n``)
-     - late responses; a write clears it
+     - late responses; a write with any strobe set clears it
    * - ``0x028``
      - ``COUNT_STRAY``
      - RO, WC
      - 0 (``rst_n``)
-     - stray responses; a write clears it
+     - stray responses; a write with any strobe set clears it
    * - ``0x02C``
      - ``HELD``
      - RO
@@ -528,7 +530,8 @@ Call the ``clk_axi`` edge at which the write is accepted (``axil_awvalid``,
 also a ``clk`` edge. The counter clears at ``clk`` edge W and at no other
 edge. The events that the counter adds at edge W are kept: after edge W it
 holds exactly those, and it counts on from there. ``axil_bvalid`` for the
-write rises at the next ``clk_axi`` edge after W, two ``clk`` cycles later.
+write goes high at the next ``clk_axi`` edge after W, two ``clk`` cycles
+later, so you first sample it high at the ``clk_axi`` edge after that.
 
 A read returns the counter's value before the ``clk_axi`` edge at which the
 read is accepted, as every read does. So a read accepted at edge W returns
@@ -549,7 +552,10 @@ Resets and clears:
   response is lost with the reset. Since the edge at which the domain stops
   accepting transfers is free within the window of section Reset behaviour,
   a clearing write whose response the reset loses may or may not have
-  cleared its counter: read the counter again after the reset.
+  cleared its counter: read the counter again after the reset. This holds
+  also where the host dropped ``axil_awvalid`` and ``axil_wvalid`` at the
+  reset and saw no handshake, since the block may already have taken the
+  write, as for every register.
 - A write accepted in the first ``clk_axi`` cycle after either reset ends
   clears as at any other time.
 
