@@ -6,7 +6,8 @@ began, by working concrete cases through it and recomputing its budgets.
 Each row below gives a case that failed, its severity, the change made (or
 the reason for none) and the test or run that covers it. Rows 1 to 12 came
 from that review. Rows 13 to 16 are later findings against the fixed
-architecture. *Masbate-HDU specification* and *Masbate-HDU interface*
+architecture. Rows 17 to 21 came from the review of revision 2's change
+(the event counter clear and the new ``ID``) before it was made. *Masbate-HDU specification* and *Masbate-HDU interface*
 describe the design with every fix in place.
 
 .. list-table::
@@ -194,6 +195,80 @@ describe the design with every fix in place.
      - Directed case with the request pattern above, checking that each
        requesting tile is granted within the bound given in the
        specification.
+   * - 17
+     - The clear is seen at two ``clk`` edges. The write's ready register
+       is a ``clk_axi`` register, so it stays high for two ``clk`` edges. A
+       clear decoded from it alone acts at both, and the events that the
+       counter adds at the first edge are lost. ``axil_phase`` cannot pick
+       one of the two, since it changes only at ``clk_axi`` edges.
+     - high
+     - The clear is also gated by the divider's gate enable, which is high
+       only in the ``clk`` cycle before a ``clk_axi`` edge. The counter
+       clears at the write's acceptance edge W alone and keeps the events
+       of that edge, and the interface states the edge.
+     - ``directed``: a stray response at every ``clk`` edge, cleared eight
+       times at ``clk_axi`` edges of both ``axil_phase`` values, each read
+       R checked to return exactly R-W. ``make eco-bench-cases`` shows it
+       failing on a clear at two edges, at the edge before, and on
+       ``axil_phase``.
+   * - 18
+     - A read and a clearing write of one counter accepted together. If the
+       read took the value after the clear, or the clear dropped the edge's
+       events, events would be lost or counted twice between the read and
+       the next one.
+     - medium
+     - The read returns the value before the edge, as every read does, and
+       the clear loads the events of its own edge. The interface's table of
+       cases where requests meet gives the outcome.
+     - ``directed`` and ``timeout``: clears with a read accepted at the same
+       edge, on the stray stream and under traffic, with every counter's
+       total checked exactly. ``make eco-bench-cases`` shows it failing on
+       a clear that drops the events of its edge.
+   * - 19
+     - A clear in flight at ``axil_aresetn``. The write's ready register can
+       still be high when the divider puts the AXI4-Lite domain into
+       reset, and the handshake outputs are then held low. A clear decoded
+       without the domain's reset would act for a write that the port
+       never accepted, and the host could not tell.
+     - medium
+     - The domain's reset register is a term of the clear, so only a write
+       accepted before the reset clears. The interface says that a clearing
+       write whose response the reset loses may or may not have cleared,
+       and that ``axil_aresetn`` itself clears nothing.
+     - ``axireset``: ``axil_aresetn`` alone in mid-traffic, and four times
+       0 to 6 ``clk`` edges after a clear was offered, each total checked
+       against both outcomes (both were seen). ``resets``: a clear with the
+       release of each reset. ``make eco-bench-cases`` shows it failing on
+       a design in which ``axil_aresetn`` clears the counters.
+   * - 20
+     - An ECO that copies the changed registers' whole fan-in cones from the
+       new synthesis brings in the three 32-bit adders and the read
+       multiplexer again: 508 cells for the 98 changed registers
+       (``scripts/fanin_cells.py`` on revision 2's netlist), and the old
+       cones would have to leave a placement that the ECO keeps.
+     - medium
+     - The edit is made at the accumulators' D pins and at the ID
+       constant's term of the read multiplexer, and keeps the old logic:
+       137 cells. The sign-off configuration ``hdu_top_eco`` has a goal of
+       at most 250 added cells.
+     - Sign-off of ``hdu_top_eco`` (R79): ``cells_added`` 137, none
+       removed, resized or moved, and its equivalence with the patched
+       RTL's netlist and with the patched RTL.
+   * - 21
+     - The order of an ECO round. Placing new cells with the start cells
+       free moves them, which the frozen placement forbids. Destroying wires
+       before placement misses the nets of cells that placement then moves,
+       and fill left in place leaves no room for new cells, while fill left
+       out breaks the rows' implant and well rules.
+     - medium
+     - One round in a fixed order (``flow/eco.tcl``): fill out, incremental
+       global route opened, the edit, detailed placement with every start
+       cell locked, the wires of every net whose pins changed destroyed,
+       the route closed and routed in detail, the antenna check, fill in,
+       and then netlist, DEF, parasitics and GDS.
+     - Sign-off of ``hdu_top_eco`` (R79): the frozen check of ports, pins,
+       pin order, outline, placement and clock tree, routing with no open
+       or short, DRC and LVS.
 
 The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
 ``credit``, ``timeout``, ``stall``, ``axireset``, ``corereset``, ``resets``,
