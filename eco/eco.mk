@@ -41,4 +41,15 @@ hdu_top_eco-gds: build-dir
 hdu_top_eco-pictures: hdu_top_eco-gds
 	@$(call eco_flow,eco-pictures)
 
+# Pictures of the ECO'd top for doc/images: the routed layout, and the cells around the edit with the
+# new ones marked
+ECO_PICTURE_REGISTERS = ^u_event_counters\.(count|total)_|^u_register_file\.(write_|axil_rdata\[[01]\])
+
+.PHONY: eco-images
+eco-images: hdu_top_eco-pictures
+	cp $(ECO_RESULTS)/hdu_top_eco.png doc/images/hdu_top_eco.png
+	cd scripts && $(PYTHON) eco_picture.py ../$(ECO_RESULTS)/final.def ../doc/images/hdu_top_eco_cells.png \
+	  --lef $(foreach lef,$(OWN_CELL_LEFS) build/hdu_tile/hdu_tile.lef,$(abspath $(lef))) --new '^eco_' \
+	  --registers '$(ECO_PICTURE_REGISTERS)' --title "hdu_top_eco: the {new} cells of revision 2"
+
 include tools/eco.mk

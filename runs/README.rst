@@ -734,3 +734,73 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r56_power_recovery.rst``
+   * - R72
+     - top (ECO)
+     - first ECO layout, flow's own timing only; core reset net across the die
+     - +8.6
+     - 0
+     - +12.2 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R73
+     - top (ECO)
+     - second ECO layout, sign-off ``--only`` logic and timing groups, ERROR (nets named as cells)
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R74
+     - top (ECO)
+     - delivered ECO layout, sign-off ``--only`` frozen, goals, equivalence, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R75
+     - top (ECO)
+     - R74, sign-off ``--only`` timing and electrical groups, PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R76
+     - top (ECO)
+     - R74, whole sign-off run with revision 1's bench, FAIL on the bench's ``ID`` alone
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R77
+     - top (ECO)
+     - sign-off ``--only`` bench, coverage, mutants with the testbench patch, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r72_eco_revision2.rst``
+   * - R78
+     - top (ECO)
+     - whole run with ``--record``, lost to memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r72_eco_revision2.rst``
