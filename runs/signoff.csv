@@ -27,3 +27,18 @@ hdu_top,setup_slack_ns,0.005562
 hdu_top,synth_cells,29845
 hdu_top,timed_endpoints,55722
 hdu_top,wire_length_um,1.06724e+06
+hdu_top_eco,bench_dispatch_per_kcycle,2885
+hdu_top_eco,cell_area_um2,8251.01
+hdu_top_eco,core_area_um2,90515.7
+hdu_top_eco,die_area_um2,91185.7
+hdu_top_eco,excepted_endpoints,937
+hdu_top_eco,exceptions,6
+hdu_top_eco,hold_slack_ns,0.009618
+hdu_top_eco,max_delays_ns,2.2396
+hdu_top_eco,multicycles,3
+hdu_top_eco,period_ns,1.1198
+hdu_top_eco,power_mw,136.918
+hdu_top_eco,setup_slack_ns,0.005563
+hdu_top_eco,synth_cells,30334
+hdu_top_eco,timed_endpoints,55722
+hdu_top_eco,wire_length_um,1.06817e+06
