@@ -104,8 +104,163 @@ Runs
        the ECO run's main process. The top's release run was stopped, and
        the record run started again alone (R79).
    * - R79
-     - Whole sign-off run of ``hdu_top_eco`` with ``--record``
-     - see below
+     - Whole sign-off run of ``hdu_top_eco`` with ``--record``, at
+       ``fec7b0f``
+     - SIGNOFF PASS, 30 checks, in 65 minutes; wrote the configuration's
+       rows of ``runs/signoff.csv``
    * - R80
-     - ``make own-checks`` on R76's layout, netlist and parasitics
+     - ``make own-checks`` on R76's layout, netlist and parasitics, which
+       are R79's
      - PASS, every check
+
+Before and after
+----------------
+
+The table compares the top's whole run of release 1.1 (R67, whose figures
+R69 repeated one for one) with R79. It was written by
+``scripts/run_compare.py build/signoff/hdu_top/report.json
+build/signoff/hdu_top_eco/report.json``. Slack is the sign-off command's,
+with the tiles as their timing views, at each mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, R67 (hdu_top)
+     - ECO, R79 (hdu_top_eco)
+   * - ``setup_slack_func_FF`` (ps)
+     - 251.2
+     - 251.2
+   * - ``setup_slack_func_SS`` (ps)
+     - 5.6
+     - 5.6
+   * - ``setup_slack_func_TT`` (ps)
+     - 174.2
+     - 174.2
+   * - ``setup_slack_shift_FF`` (ps)
+     - 7,596.6
+     - 7,596.6
+   * - ``setup_slack_shift_SS`` (ps)
+     - 7,336.9
+     - 7,336.9
+   * - ``setup_slack_shift_TT`` (ps)
+     - 7,504.9
+     - 7,504.8
+   * - ``hold_slack_func_FF`` (ps)
+     - 10.2
+     - 10.2
+   * - ``hold_slack_func_SS`` (ps)
+     - 25.8
+     - 25.8
+   * - ``hold_slack_func_TT`` (ps)
+     - 17.7
+     - 17.7
+   * - ``hold_slack_shift_FF`` (ps)
+     - 9.6
+     - 9.6
+   * - ``hold_slack_shift_SS`` (ps)
+     - 25.8
+     - 25.8
+   * - ``hold_slack_shift_TT`` (ps)
+     - 17.7
+     - 17.7
+   * - ``power_mw`` (mW)
+     - 136.91
+     - 136.92
+   * - ``ir_drop_pct`` (%)
+     - 1.198
+     - 1.198
+   * - ``placed_cells``
+     - 51,973
+     - 52,110
+   * - ``cell_area_um2`` (um2)
+     - 8,238.3
+     - 8,251.0
+   * - ``wire_length_um`` (um)
+     - 1,067,241
+     - 1,068,172
+   * - ``vias``
+     - 819,192
+     - 820,854
+   * - ``router_violations``
+     - 0
+     - 0
+   * - ``drc_violations``
+     - 0
+     - 0
+   * - ``cells_added``
+     - -
+     - 137
+   * - ``cells_moved``
+     - -
+     - 0
+   * - ``cells_removed``
+     - -
+     - 0
+   * - ``cells_resized``
+     - -
+     - 0
+   * - ``nets_rerouted``
+     - -
+     - 475
+
+Timing, power and the drop did not move at the figures' precision. The
+worst setup path at SS (+5.6 ps, the core ports into the tiles) and the
+worst hold path at FF (+9.6 ps in shift mode, +10.2 ps in functional mode)
+are the same paths as in release 1.1. The ECO stage's own timing of the new
+paths, on its extraction with both corners loaded, keeps +72.6 ps of setup
+at SS (from the core reset through the decode to ``count_stray[3]``; the
+paths from the write's ready register have more) and +35.8 ps of
+hold at FF (``total_stray[2]`` to ``count_stray[2]``), and ``ID``'s new OR
+gate keeps +640 ps of setup on ``clk_axi``.
+
+The project's own checks, on R69's runs for release 1.1 and on R79's (R80)
+for the ECO'd top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (R69)
+     - ECO (R80)
+   * - Flat setup, functional mode, SS and FF
+     - +14.9 ps, +259.4 ps
+     - +14.0 ps, +259.4 ps
+   * - Flat hold, functional mode, SS and FF
+     - +25.8 ps, +2.0 ps
+     - +25.8 ps, +2.0 ps
+   * - Flat hold, shift mode, SS and FF
+     - +25.8 ps, +1.8 ps
+     - +25.8 ps, +2.1 ps
+   * - Insertion delay at SS: ``clk``, ``clk_axi``
+     - 513.0 ps, 490.3 ps
+     - 513.0 ps, 490.3 ps
+   * - Skew at SS: block, ``clk_axi``, each tile
+     - 50.1 ps, 10.3 ps, 22.7 ps
+     - 50.1 ps, 10.3 ps, 22.7 ps
+   * - Static IR at virus power, sign-off, VDD and VSS
+     - 1.195%, 1.198%
+     - 1.195%, 1.198%
+   * - Static IR at 1.25 times, sum check, worst placement
+     - u_tile0 VDD 1.61%
+     - u_tile0 VDD 1.61%
+   * - Static IR at 1.25 times, flat analysis, worst placement
+     - u_tile3 VDD 1.13%
+     - u_tile3 VDD 1.13%
+   * - Virus power of the block
+     - 136.91 mW
+     - 136.92 mW
+   * - SLVT share of the top
+     - 12.3% of 51,973 cells
+     - 12.27% of 52,110 cells
+   * - Four-state reset, scan shift through 40 chains
+     - pass
+     - pass, on the ECO's netlist
+
+The flat setup path is the same (``core_wb_ready[22]`` into ``u_tile5``).
+Its input budget counts from the register nearest the mean clock arrival,
+which is another one on the ECO's extraction, and that moves it by 0.9 ps.
+The flat hold in shift mode rose by 0.3 ps on the same kind of change.
+
+The tile is release 1.1's. Its release run R81 gave SIGNOFF PASS with the
+figures of R68 (setup +26.2 ps, hold +2.4 ps at FF, 12.147 mW).

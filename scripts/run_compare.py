@@ -12,18 +12,18 @@ import re
 import sys
 
 FIGURES = [
-    (r"^setup_slack_(func|shift)_(SS|TT|FF)_ns$", "ps", 1000.0),
-    (r"^hold_slack_(func|shift)_(SS|TT|FF)_ns$", "ps", 1000.0),
-    (r"^power_mw$", "mW", 1.0),
-    (r"^ir_drop_pct$", "%", 1.0),
-    (r"^placed_cells$", "", 1.0),
-    (r"^cell_area_um2$", "um2", 1.0),
-    (r"^wire_length_um$", "um", 1.0),
-    (r"^vias$", "", 1.0),
-    (r"^router_violations$", "", 1.0),
-    (r"^drc_violations$", "", 1.0),
-    (r"^cells_(added|removed|resized|moved)$", "", 1.0),
-    (r"^nets_rerouted$", "", 1.0),
+    (r"^setup_slack_(func|shift)_(SS|TT|FF)_ns$", "ps", 1000.0, 1),
+    (r"^hold_slack_(func|shift)_(SS|TT|FF)_ns$", "ps", 1000.0, 1),
+    (r"^power_mw$", "mW", 1.0, 2),
+    (r"^ir_drop_pct$", "%", 1.0, 3),
+    (r"^placed_cells$", "", 1.0, 0),
+    (r"^cell_area_um2$", "um2", 1.0, 1),
+    (r"^wire_length_um$", "um", 1.0, 0),
+    (r"^vias$", "", 1.0, 0),
+    (r"^router_violations$", "", 1.0, 0),
+    (r"^drc_violations$", "", 1.0, 0),
+    (r"^cells_(added|removed|resized|moved)$", "", 1.0, 0),
+    (r"^nets_rerouted$", "", 1.0, 0),
 ]
 
 
@@ -36,11 +36,10 @@ def load(path):
     return report.get("name", path), figures
 
 
-def shown(value, scale):
+def shown(value, scale, digits):
     if value is None:
         return "-"
-    value *= scale
-    return f"{value:,.1f}" if abs(value - round(value)) > 1e-9 else f"{int(round(value)):,}"
+    return f"{value * scale:,.{digits}f}"
 
 
 def main():
@@ -57,12 +56,12 @@ def main():
         print(f"run compare: cannot run, {error}", file=sys.stderr)
         return 2
     rows = []
-    for pattern, unit, scale in FIGURES:
+    for pattern, unit, scale, digits in FIGURES:
         names = sorted({name for name in list(before) + list(after) if re.match(pattern, name)})
         for name in names:
             label = name[:-3] if name.endswith("_ns") else name
             rows.append((f"``{label}``" + (f" ({unit})" if unit else ""),
-                         shown(before.get(name), scale), shown(after.get(name), scale)))
+                         shown(before.get(name), scale, digits), shown(after.get(name), scale, digits)))
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
