@@ -59,20 +59,16 @@ ci: function function-tile function-eco bench-cases eco-bench-cases reset-starts
 	@echo "ci: every landing check ran"
 
 # Whole sign-off at both levels and of the ECO'd top, then the own checks on the ECO'd top
-# The tile goes first. The two tops run side by side, the second a few minutes later, since each
-# spends most of its hour in the constraint audit on one core and their peaks of memory would meet.
-SIGNOFF_STAGGER = 300
+# The runs go one at a time. Two runs of the top's size side by side took all of the machine's 47 GB,
+# and the kernel ended one of them.
 ECO_RUN = $(SIGNOFF_RUNS)/hdu_top_eco
 ECO_OWN_OUT = build/signoff-own-eco
 
 signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps hdu_top_eco-gds eco-sources eco-synth
-	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	@status=0; \
 	$(SIGNOFF) run signoff/hdu_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/hdu_top.toml > $(SIGNOFF_OUT)/hdu_top.log 2>&1 & top=$$!; \
-	sleep $(SIGNOFF_STAGGER); \
-	$(SIGNOFF) run signoff/hdu_top_eco.toml > $(SIGNOFF_OUT)/hdu_top_eco.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; cat $(SIGNOFF_OUT)/hdu_top.log; \
-	wait $$eco || status=1; cat $(SIGNOFF_OUT)/hdu_top_eco.log; \
+	$(SIGNOFF) run signoff/hdu_top.toml || status=1; \
+	$(SIGNOFF) run signoff/hdu_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
