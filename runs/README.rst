@@ -804,3 +804,83 @@ this file give the cause and fix of each.
      - \-
      - \-
      - ``r72_eco_revision2.rst``
+   * - R79
+     - top (ECO)
+     - whole sign-off run with ``--record`` at ``fec7b0f``, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R80
+     - top (ECO)
+     - ``make own-checks`` on R79's layout, every check PASS
+     - +14.0 flat
+     - 0
+     - +2.0 flat (FF)
+     - \-
+     - \-
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R81
+     - tile
+     - release run (``--release``) at ``fec7b0f``, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r72_eco_revision2.rst``
+   * - R82
+     - tile
+     - ``make signoff`` from a clean checkout at ``e2a6701``, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r72_eco_revision2.rst``
+   * - R83
+     - top
+     - ``hdu_top`` judged again in the clean build of R82, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R84
+     - top, top (ECO)
+     - ``make signoff`` from a clean checkout at ``e2a6701``, both tops run side by side and lost for memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R85
+     - top
+     - release run (``--release``) at ``3631d1d``, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``
+   * - R86
+     - top (ECO)
+     - release run (``--release``) at ``e2a6701`` in the clean build of R82, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r72_eco_revision2.rst``

@@ -112,6 +112,45 @@ Runs
      - ``make own-checks`` on R76's layout, netlist and parasitics, which
        are R79's
      - PASS, every check
+   * - R81
+     - Release run of ``hdu_tile`` at ``fec7b0f``
+     - SIGNOFF PASS, nothing open
+   * - R82 to R84
+     - ``make signoff`` from a clean clone at ``e2a6701``, whose make had
+       first built the three layouts (17 minutes on 4 threads, each file
+       byte for byte that of the main build, and release 1.1's top that of
+       R69)
+     - ``hdu_tile`` SIGNOFF PASS (R82). The two tops ran side by side, as
+       that commit's ``make signoff`` had them, and both were lost (R84):
+       the kernel ended ``hdu_top``'s main process for want of memory with
+       R85 beside it, and ``hdu_top_eco``'s, after its LVS, with the rerun
+       R83 beside it. ``make signoff`` now runs the three one after another.
+   * - R83
+     - ``signoff run signoff/hdu_top.toml`` in the clean build of R82
+     - SIGNOFF PASS
+   * - R85
+     - Release run of ``hdu_top`` at ``3631d1d``
+     - SIGNOFF PASS, nothing open
+   * - R86
+     - Release run of ``hdu_top_eco`` at ``e2a6701``, in the clean build of
+       R82
+     - SIGNOFF PASS, nothing open
+
+Hand-off
+--------
+
+``make handoff`` in the clean build of R82 wrote the views of the ECO'd top
+and the tile in 14 minutes on 2 threads. The ECO'd top's abstract has
+release 1.1's 7,987 pins with their 30,491 shapes and its size
+(``scripts/lef_pins.py``), and each of the 12 stand-alone constraint files of
+each level gave the project's slack in both modes at SS, TT and FF (36
+comparisons a level, none failed). The top's views read the parasitics of
+the ECO'd top's first run in that build (R84), which its parasitics check
+had passed before the kernel ended the run.
+
+``make own-check-cases`` in the main build showed each of the project's own
+checks failing on its bad input, the new pin comparison's
+``tests/cases/lef_pins_moved`` among them (ten cases).
 
 Before and after
 ----------------
