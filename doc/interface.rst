@@ -542,6 +542,16 @@ counter that adds one event at every ``clk`` edge therefore reads R-W,
 counted in ``clk`` cycles. The read at edge W and any later read account for
 every event exactly once, with none lost or counted twice across the clear.
 
+An event reaches its counter a fixed number of ``clk`` edges after it shows
+at the ports: a late or stray response accepted at edge A is added at edge
+A+5, and a -ETIMEDOUT that ``core_wb_valid`` shows from edge E on (the edge
+at which it was loaded) at edge E+3. With its core's writeback register free,
+a call whose last beat was accepted at edge L is loaded with -ETIMEDOUT at
+edge L + ``TIMEOUT`` + 2 and counted at L + ``TIMEOUT`` + 5 (*Masbate-HDU
+specification*, section Event counters). So a clear at edge W keeps a stray
+or late response accepted at W-5 and a -ETIMEDOUT loaded at W-3, and takes
+out those accepted or loaded one edge earlier.
+
 Resets and clears:
 
 - ``rst_n`` clears the counters as before. A clearing write accepted while

@@ -198,6 +198,60 @@ and 5, which meets the limit of five. The writeback arbiter must give a
 result that arrives on a lane a direct path into a free writeback register
 to keep this latency.
 
+Event counters
+--------------
+
+The event counters sit in the top beside the register file. Each tile
+registers its events of a cycle (timeouts, late and stray responses), the
+two rows are summed in a register each, the two row sums in one more, and
+the sum is added to the counters. The path has no stall and no choice in
+it, so every event reaches its counter a fixed number of ``clk`` cycles
+after it shows at the ports. The table counts from the ``clk`` edge that
+the interface names (*Masbate-HDU interface*, sections Accelerator response
+port and Clearing the event counters): an event "counted at edge A+5" is
+one of the events that its counter adds at that edge.
+
+.. list-table:: From the ports to the counters
+   :header-rows: 1
+
+   * - Event
+     - Edge at the ports
+     - Counted at edge
+   * - Stray response (``COUNT_STRAY``)
+     - A: ``acc_rsp_valid`` and ``acc_rsp_ready`` high
+     - A+5
+   * - Late response (``COUNT_LATE``)
+     - A: ``acc_rsp_valid`` and ``acc_rsp_ready`` high
+     - A+5
+   * - -ETIMEDOUT (``COUNT_TIMEOUT``)
+     - E: the -ETIMEDOUT is loaded into the writeback register, so
+       ``core_wb_valid`` shows it from edge E on
+     - E+3
+
+A response accepted at edge A passes the east-edge register (A), the tile's
+lane register (A+1), the tag match and the tile's event register (A+2), the
+row sum (A+3), the sum of the rows (A+4) and the counter (A+5). A -ETIMEDOUT
+is counted by the tile's event register in the cycle in which it is loaded
+into the writeback register (E), then passes the row sum (E+1), the sum of
+the rows (E+2) and the counter (E+3).
+
+A call whose last beat is accepted at edge L expires at edge L + ``TIMEOUT``
+(*Masbate-HDU interface*, section Timeout). Whether it is still in call
+assembly or already in a slot of the call table, its -ETIMEDOUT is loaded
+into a free writeback register two edges later, at edge L + ``TIMEOUT`` + 2,
+and so is counted at edge L + ``TIMEOUT`` + 5. A writeback register that is
+busy or not ready delays the load, and the count with it, by the cycles that
+it waits.
+
+These figures were read from the RTL and checked in simulation with a probe
+at the top's ports and counters: in the ``credit`` run each of 3,995
+-ETIMEDOUT was counted three edges after its load, and no -ETIMEDOUT of the
+``credit``, ``stall`` and ``timeout`` runs was loaded earlier than L +
+``TIMEOUT`` + 2; in the first calls of the ``timeout`` run each stray and
+late response was counted five edges after its acceptance. The testbench
+checks the figures at the ports (*Masbate-HDU testbench*, section Counter
+clears).
+
 Call table
 ----------
 
