@@ -136,7 +136,10 @@ next ``clk_axi`` edge at the earliest.
 During a joint reset, count the ``clk`` edge at which the later of the two
 resets is first sampled low (by the synchronizer for ``axil_aresetn``) as
 edge 0. The AXI4-Lite ports are quiet as above, and the divider passes no
-``clk_axi`` edge from edge 8 at the latest. ``axil_phase`` reads 0 after
+``clk_axi`` edge from edge 8 at the latest. When ``axil_aresetn`` is the
+later of the two, or both are first sampled low at the same edge, the
+divider keeps its phase up to edge 8: every ``clk_axi`` edge that its phase
+puts at edges 1 to 7 is passed, and none from edge 8 on. ``axil_phase`` reads 0 after
 that edge, and the AXI4-Lite ports are quiet after it even from an unknown
 start state. When the first of the two resets is released, count the
 edge at which it is first sampled high as edge 0: the divider restarts, and
@@ -400,6 +403,13 @@ completes with -ETIMEDOUT. It never completes before ``TIMEOUT`` cycles after
 its last beat, and it completes within ``TIMEOUT`` + 8 cycles when its
 core's writeback is ready. A ``TIMEOUT`` of 0 turns timeouts off.
 
+Each call takes ``TIMEOUT`` as it stands when its last beat is accepted,
+and keeps that value, or timeouts off, until it completes. A write to
+``TIMEOUT`` changes only later calls: a call whose last beat is accepted at
+or before the write's acceptance edge keeps the old value, and one whose
+last beat is accepted after ``axil_bvalid`` of the write has been seen high
+takes the new one.
+
 A slot that timed out after issue stays out of use until its late response
 arrives or ``rst_n``. ``HELD`` counts such slots.
 
@@ -629,7 +639,9 @@ the top adds and strips the tile number.
    * - ``issue_valid``, ``issue_port[1:0]``, ``issue_tag[6:0]``,
        ``issue_helper[13:0]``, ``issue_args[319:0]``
      - out
-     - the tile's output register; ``issue_tag`` is ``{slot, generation}``
+     - the tile's output register; ``issue_tag`` is ``{slot, generation}``;
+       the four fields carry a call only in a cycle with ``issue_valid``
+       high, and their value in other cycles is free
    * - ``return_valid[2:0]``, ``return_tag[20:0]``,
        ``return_result[191:0]``
      - in
