@@ -17,7 +17,7 @@
  
  The bench counts cycles in ``clk`` edges. A call's cycle 0 is the edge at
  which its last beat is accepted, and its request latency is the edge at
-@@ -157,6 +161,39 @@
+@@ -157,6 +161,65 @@
  which the response is accepted to the edge at which ``core_wb_valid`` first
  shows the result.
  
@@ -26,8 +26,33 @@
 +
 +A write to ``COUNT_TIMEOUT``, ``COUNT_LATE`` or ``COUNT_STRAY`` with any
 +strobe set clears the counter at its acceptance edge W (Masbate-HDU
-+interface, section Clearing the event counters). The bench follows every
-+clear in its count of the events that the counter must still hold:
++interface, section Clearing the event counters). A read accepted at W
++returns the value before the clear, and a read accepted at a later
++``clk_axi`` edge R returns the events that the counter added at edges W to
++R-1. The bench knows the edge at which each event is added from the fixed
++delays of the response and timeout paths (Masbate-HDU specification,
++section Event counters):
++
++.. list-table::
++   :header-rows: 1
++
++   * - Event
++     - Edge at the ports
++     - Added to its counter at
++   * - Stray or late response
++     - A, at which it is accepted
++     - A+5
++   * - -ETIMEDOUT
++     - E, at which it is loaded, so that the bench first samples it on
++       ``core_wb_valid`` at E+1
++     - E+3
++   * - -ETIMEDOUT of a call whose last beat was accepted at L, with a free
++       writeback
++     - L + ``TIMEOUT`` + 2
++     - L + ``TIMEOUT`` + 5
++
++The bench follows every clear in its count of the events that the counter
++must still hold:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -39,7 +64,7 @@
 +   * - Without such a read, on an idle block
 +     - Every event seen so far
 +   * - Without such a read, between two clears of a stray stream
-+     - One for every ``clk`` edge since the clear before
++     - The strays added since the clear before, one for every ``clk`` edge
 +   * - Accepted while the core domain is in reset
 +     - None
 +   * - Written when ``axil_aresetn`` took the write away from the port
@@ -47,17 +72,18 @@
 +       counters decides which
 +
 +A stray stream is a run of exactly one stray response per ``clk`` edge on
-+an idle block. The bench takes a counter to add one event at every edge from
-+64 edges into the stream on, so that the response path may take up to 64
-+cycles to reach the counter. In a stream, a read accepted at edge R after a
-+clear at edge W must return exactly R - W. The runs clear counters under
-+traffic only with a read beside the clear, so that the count stays exact
-+whatever the delay from the ports to the counters.
++an idle block. ``COUNT_STRAY`` adds its first stray five edges after it is
++accepted, and from then on one at every edge. In a stream, a read accepted
++at edge R after a clear at edge W must return the strays accepted at edges
++W-5 to R-6, which is exactly R - W. The bench requires the stream to cover
++edges W-6 to R-6, so that a clear one edge early or late, or one that drops
++or doubles the events of edge W, changes the value read. Under traffic the
++runs clear counters only with a read beside the clear.
 +
  Reset model
  ~~~~~~~~~~~
  
-@@ -239,11 +276,15 @@
+@@ -239,11 +302,15 @@
         released, and the slots reused with answers in time. Then late
         responses that arrive while every writeback is held. Last, all cores
         with ``TIMEOUT`` of 1 to 8 against latencies of 30 to 60, so that
@@ -76,7 +102,7 @@
     * - ``credit``
       - All cores call port 0 with a ``TIMEOUT`` of 24 while port 0 stops for
         20 to 60 cycles and restarts for 1 to 6, forty times
-@@ -264,12 +305,19 @@
+@@ -264,12 +331,19 @@
         Then ``axil_aresetn`` alone for 8 ``clk_axi`` cycles in mid-traffic,
         twice, with a read in the first cycle after it, and only the even
         entries, then only the odd ones, written again before ``enable``.
@@ -99,7 +125,7 @@
     * - Power-up with the resets alone (``+first``, in ``axireset`` with
         ``axil_aresetn`` first and in ``resets`` at seed 19 with ``rst_n``
         first)
-@@ -300,13 +348,22 @@
+@@ -300,13 +374,22 @@
         one reset leading or trailing the other by 1 or 2 edges, at assertion
         and at release. Every release comes with an access: core beats and a
         stray response, and an AXI4-Lite read after ``axil_aresetn`` or a read
@@ -124,7 +150,7 @@
     * - ``directed``
       - Register map and reset values, write strobes, read and write of one
         register together, routing rules, uncontended latency, one call on
-@@ -320,7 +377,11 @@
+@@ -320,7 +403,11 @@
         in the same cycle. Then three cores of each tile in turn sending one
         call each to ports 0, 1 and 2 in the same cycle, three times, started
         on each residue of the cycle count modulo 3. Last, weighted shares in
@@ -137,7 +163,7 @@
       - Request latency at most 6 and return latency at most 5 cycles, and
         return latency 3 for the calls with nothing else in flight, the
         three results by cycle 5, neighbours of the held core complete at
-@@ -332,7 +393,11 @@
+@@ -332,7 +419,11 @@
         order (0, 1, 2 or 1, 2, 0 or 2, 0, 1), and each port is first once in
         the three tries. Weights 3/0/1/0 give the larger
         shares to the heavier cores of every tile, and every core at least a
@@ -150,7 +176,7 @@
  
  Results on the current RTL
  --------------------------
-@@ -568,6 +633,14 @@
+@@ -568,6 +659,14 @@
  of one idle tile sent to the three ports together (``directed``). Under load
  the bench checks the allocator through its bounds and least shares.
  
@@ -176,7 +202,7 @@
    localparam logic [11:0] CONTROL = 12'h004;
    localparam logic [11:0] TIMEOUT = 12'h008;
    localparam logic [11:0] WEIGHT0 = 12'h010;
-@@ -196,6 +196,21 @@
+@@ -196,6 +196,22 @@
    int timeouts_seen = 0;
    int late_seen = 0;
    int stray_seen = 0;
@@ -193,12 +219,13 @@
 +  int write_accepted_at = -100;
 +  bit write_accepted_phase = 0;
 +  int read_accepted_at = -100;
-+  int strays_before_edge = 0;
-+  int stream_from = 1 << 30;
++
++  // Clock edges at which the counters add each event since rst_n, in the order of the counters
++  int count_edges [COUNTERS][$];
    int calls_accepted = 0;
    int calls_completed = 0;
    int requests_total = 0;
-@@ -331,6 +346,12 @@
+@@ -331,6 +347,12 @@
      end
      for (int w = 0; w < 4; w++)
        weight_value[w] = '0;
@@ -211,7 +238,7 @@
    end
  
    // Route lookup as the tile makes it
-@@ -395,6 +416,9 @@
+@@ -395,6 +417,9 @@
        route_new[k] = '0;
      route_window = 1;
      enable_changed = edge_count;
@@ -221,7 +248,38 @@
      read_pending = 0;
      write_pending = 0;
    endfunction
-@@ -670,9 +694,67 @@
+@@ -569,6 +594,7 @@
+     int id = live_tag[tag];
+     if (id == 0) begin
+       stray_seen++;
++      count_edges[2].push_back(edge_count + RESPONSE_COUNT_DELAY);
+       return;
+     end
+     live_tag[tag] = 0;
+@@ -577,6 +603,7 @@
+       return;
+     if (calls[id].timed_out) begin
+       late_seen++;
++      count_edges[1].push_back(edge_count + RESPONSE_COUNT_DELAY);
+       calls.delete(id);
+       return;
+     end
+@@ -636,12 +663,14 @@
+         fail($sformatf("core %0d thread %0d timed out %0d cycles after its last beat, limit TIMEOUT + 8",
+                        c, thread, wb_shown[c] - calls[id].accepted));
+       timeouts_seen++;
++      count_edges[0].push_back(wb_shown[c] - 1 + TIMEOUT_COUNT_DELAY);
+       if (calls[id].issued) begin
+         issued_expired++;
+         slots_counted[c]--;
+       end
+       if (calls[id].answered) begin
+         late_seen++;
++        count_edges[1].push_back(calls[id].answered_at + RESPONSE_COUNT_DELAY);
+         calls.delete(id);
+       end else begin
+         calls[id].timed_out = 1;
+@@ -670,9 +699,92 @@
      calls.delete(id);
    endfunction
  
@@ -249,11 +307,36 @@
 +    endcase
 +  endfunction
 +
-+  // A stray stream adds one event at every clk edge, given this lead for the counter to see it
-+  localparam int STREAM_LEAD = 64;
++  // Edges from the ports to the counters (Masbate-HDU specification, Event counters)
++  // A late or stray response accepted at edge A is added at A+5. A -ETIMEDOUT loaded at edge E, and so first
++  // sampled on core_wb_valid at E+1, is added at E+3, and with a free writeback E is the call's last beat
++  // plus TIMEOUT plus 2.
++  localparam int RESPONSE_COUNT_DELAY = 5;
++  localparam int TIMEOUT_COUNT_DELAY = 3;
++  localparam int TIMEOUT_LOAD_DELAY = 2;
 +
-+  function automatic bit in_stream(int edge_number);
-+    return stream_from != NEVER && stream_from <= edge_number - STREAM_LEAD;
++  function automatic int counted_between(int counter, int first, int last);
++    int count = 0;
++    foreach (count_edges[counter][i])
++      if (count_edges[counter][i] >= first && count_edges[counter][i] <= last)
++        count++;
++    return count;
++  endfunction
++
++  // A stray stream: exactly one stray accepted at every clk edge from first to last
++  function automatic bit stream_ran(int first, int last);
++    int strays [int];
++    if (last < first)
++      return 0;
++    foreach (count_edges[2][i]) begin
++      int accepted = count_edges[2][i] - RESPONSE_COUNT_DELAY;
++      if (accepted >= first && accepted <= last)
++        strays[accepted] = strays.exists(accepted) ? strays[accepted] + 1 : 1;
++    end
++    for (int edge_number = first; edge_number <= last; edge_number++)
++      if (!strays.exists(edge_number) || strays[edge_number] != 1)
++        return 0;
++    return 1;
 +  endfunction
 +
 +  // Clearing write accepted at this edge
@@ -270,10 +353,10 @@
 +    if (with_read) begin
 +      clear_read_counter = counter;
 +      clear_read_edge = edge_count;
-+    end else if (counter == 2 && in_stream(edge_count) && clear_edge[2] >= stream_from + STREAM_LEAD &&
-+                 clear_edge[2] > core_reset_last) begin
-+      cleared_events[2] += edge_count - clear_edge[2];
-+      cleared_events_if[2] += edge_count - clear_edge[2];
++    end else if (counter == 2 && clear_edge[2] > core_reset_last &&
++                 stream_ran(clear_edge[2] - RESPONSE_COUNT_DELAY, edge_count - RESPONSE_COUNT_DELAY - 1)) begin
++      cleared_events[2] += counted_between(2, clear_edge[2], edge_count - 1);
++      cleared_events_if[2] += counted_between(2, clear_edge[2], edge_count - 1);
 +    end else begin
 +      cleared_events[counter] = events_seen(counter);
 +      cleared_events_if[counter] = events_seen(counter);
@@ -289,7 +372,7 @@
      read_address = axil_araddr;
      read_mask = mapped(axil_araddr) ? field_mask(axil_araddr) : 32'hFFFF_FFFF;
      read_checked = !(axil_araddr >= COUNT_TIMEOUT && axil_araddr <= HELD);
-@@ -680,10 +762,18 @@
+@@ -680,10 +792,18 @@
      read_response = mapped(axil_araddr) ? OKAY : SLVERR;
    endfunction
  
@@ -309,7 +392,7 @@
    endfunction
  
    function automatic logic [41:0] axi_outputs();
-@@ -926,8 +1016,18 @@
+@@ -926,8 +1046,18 @@
                           read_expect & read_mask, read_response));
          else if (!read_checked && axil_rresp != OKAY)
            fail($sformatf("read of %03h answered %0d", read_address, axil_rresp));
@@ -328,7 +411,7 @@
        if (axil_bvalid && axil_bready) begin
          if (!write_pending)
            fail("write response with no write outstanding");
-@@ -952,7 +1052,7 @@
+@@ -952,7 +1082,7 @@
        if (axil_arvalid && !(is_axi && axil_arready))
          take_read();
        if (axil_awvalid && !(is_axi && axil_awready))
@@ -337,28 +420,7 @@
      end
  
      // Core call ports, judged once reset has acted
-@@ -999,6 +1099,7 @@
-     end
- 
-     // Accelerator response ports
-+    strays_before_edge = stray_seen;
-     for (int q = 0; q < PORTS; q++) begin
-       if (rsp_in_reset && acc_rsp_ready[q])
-         fail($sformatf("acc_rsp_ready[%0d] high while the core domain is in reset", q));
-@@ -1011,6 +1112,12 @@
-       end
-     end
- 
-+    // Follow a run of exactly one stray response per clk edge
-+    if (stray_seen - strays_before_edge != 1)
-+      stream_from = NEVER;
-+    else if (stream_from == NEVER)
-+      stream_from = edge_count;
-+
-     // Slots counted against each core port
-     // A result shown on the writeback port has already left its slot.
-     for (int c = 0; c < CORES; c++) begin
-@@ -1059,6 +1166,12 @@
+@@ -1059,6 +1189,13 @@
        timeouts_seen = 0;
        late_seen = 0;
        stray_seen = 0;
@@ -366,12 +428,13 @@
 +        cleared_events[k] = 0;
 +        cleared_events_if[k] = 0;
 +        clear_undecided[k] = 0;
++        count_edges[k].delete();
 +      end
 +      core_reset_last = edge_count;
      end
      if (rst_high_run == 1 && edge_count > 1) begin
        first_ready_after_reset = -1;
-@@ -1305,22 +1418,69 @@
+@@ -1305,22 +1442,69 @@
               calls_accepted, calls_completed, requests_total, requests_port[0], requests_port[1], requests_port[2]);
    endtask
  
@@ -453,7 +516,7 @@
    endtask
  
    task automatic report_latency();
-@@ -1578,6 +1738,9 @@
+@@ -1578,6 +1762,9 @@
        for (int g = 1; g < 4; g++)
          accelerators.inject(g - 1, {tag[9:2], tag[1:0] + 2'(g)}, 64'(g));
        accelerators.inject(2, {3'd6, 5'(i), 2'(i)}, 64'hFEED);
@@ -463,7 +526,7 @@
        while (completed_by_core[5] == completed && waited < 400) begin
          @(posedge clk);
          waited++;
-@@ -1585,6 +1748,7 @@
+@@ -1585,6 +1772,7 @@
        if (late) begin
          if (timeouts_seen != timeouts + 1)
            fail($sformatf("call %0d with a 100-cycle accelerator did not time out", i));
@@ -471,7 +534,7 @@
          read_register(HELD, value);
          if (value != 32'd1)
            fail($sformatf("HELD %0d while one timed-out slot waits for its response", value));
-@@ -1603,7 +1767,12 @@
+@@ -1603,7 +1791,12 @@
      write_register(TIMEOUT, 50);
      accelerators_set(1, 100, 30, 70);
      cores_call(5, 6, 3'b010);
@@ -485,7 +548,7 @@
      drain();
      check_counters();
  
-@@ -1620,12 +1789,21 @@
+@@ -1620,12 +1813,21 @@
      read_register(HELD, value);
      if (value != 32'd128)
        fail($sformatf("HELD %0d with all 128 slots timed out", value));
@@ -507,7 +570,7 @@
      drain();
      check_counters();
  
-@@ -1658,10 +1836,13 @@
+@@ -1658,10 +1860,13 @@
        for (int p = 0; p < PORTS; p++)
          accelerators_set(p, 100, 30, 60);
        cores_call(0, CORES - 1, 3'b111);
@@ -523,7 +586,7 @@
      end
      check_counters();
    endtask
-@@ -1803,18 +1984,48 @@
+@@ -1803,18 +2008,48 @@
    endtask
  
    // AXI4-Lite reset alone for 8 clk_axi cycles, with a read in the first cycle after it
@@ -578,7 +641,7 @@
      read_register(TIMEOUT, value);
      read_register(ROUTE0, value);
      wait_cycles(200);
-@@ -1855,7 +2066,16 @@
+@@ -1855,7 +2090,16 @@
      cores_call_table();
      progress("axireset", 300);
      for (int half = 0; half < 2; half++) begin
@@ -596,7 +659,7 @@
        write_table_entries(half, 2, -1);
        enable();
        $display("[%0d] axireset: only the %0s entries written again, calls enabled", edge_count, half ? "odd" : "even");
-@@ -1865,11 +2085,23 @@
+@@ -1865,11 +2109,23 @@
      cores_call(0, CORES - 1, 3'b111);
      progress("axireset", 200);
  
@@ -621,7 +684,7 @@
      wait_cycles(8);
      rst_n <= 1'b1;
      read_register(ROUTE0 + 12'd60, value);
-@@ -2091,6 +2323,118 @@
+@@ -2091,6 +2347,118 @@
               edge_count, sweep_core_first[0], sweep_core_first[1], sweep_axi_first[0], sweep_axi_first[1]);
      drain();
      check_counters();
@@ -695,8 +758,8 @@
 +    // axil_aresetn alone inside a stray stream, released with a clear and a read
 +    // The read at the release returns every stray since the clear before the reset, so the reset neither
 +    // cleared nor stopped the counter. A later read returns the strays since the release clear.
-+    inject_strays(STREAM_LEAD + 160, 0);
-+    wait_cycles(STREAM_LEAD + 8);
++    inject_strays(160, 0);
++    wait_cycles(8);
 +    clear_with_read(2, value);
 +    clear_at = write_accepted_at;
 +    assert_axi_reset();
@@ -740,18 +803,23 @@
    endtask
  
    // One reset alone at exactly its minimum length
-@@ -2202,6 +2546,85 @@
+@@ -2202,6 +2570,90 @@
               parity_word(), stray_seen, calls_completed);
    endtask
  
-+  // Check a read of COUNT_STRAY against a stray stream that ran through the clear and the read
++  // Check a read of COUNT_STRAY at edge R after a clear at W, in a stray stream
++  // The read returns the strays accepted at edges W-5 to R-6. The stream must also cover edge W-6, whose
++  // stray a clear one edge early would keep.
 +  function automatic void check_stream_read(string name, logic [31:0] value, int clear_at, int read_at);
-+    if (!in_stream(clear_at) || read_at < clear_at)
-+      fail($sformatf("%s: no stray at every clk edge from %0d edges before the clear at %0d to the read at %0d (bench error)",
-+                     name, STREAM_LEAD, clear_at, read_at));
-+    else if (value != 32'(read_at - clear_at))
++    int first = clear_at - RESPONSE_COUNT_DELAY - 1;
++    int last = read_at - RESPONSE_COUNT_DELAY - 1;
++    int expected = counted_between(2, clear_at, read_at - 1);
++    if (read_at < clear_at || !stream_ran(first, last))
++      fail($sformatf("%s: no stray at every clk edge from %0d to %0d, for the clear at %0d and the read at %0d (bench error)",
++                     name, first, last, clear_at, read_at));
++    else if (value != 32'(expected))
 +      fail($sformatf("%s: COUNT_STRAY read %0d at clk edge %0d after its clear at edge %0d, with one stray every clk edge, expected %0d",
-+                     name, value, read_at, clear_at, read_at - clear_at));
++                     name, value, read_at, clear_at, expected));
 +  endfunction
 +
 +  // Counter clears on an idle block
@@ -791,8 +859,8 @@
 +    // One stray at every clk edge, cleared at clk_axi edges of both axil_phase values
 +    // Even steps read the counter at the clear's own edge and get the strays since the clear before.
 +    // Odd steps read it at a later clk_axi edge and get the strays since the clear.
-+    inject_strays(STREAM_LEAD + 400, 0);
-+    wait_cycles(STREAM_LEAD + 8);
++    inject_strays(400, 0);
++    wait_cycles(8);
 +    for (int step = 0; step < 8; step++) begin
 +      repeat (step % 3) axi_wait();
 +      if (step % 2 == 0) begin
@@ -826,7 +894,7 @@
    // Registers, routing rules, latencies and the review cases
    task automatic test_directed();
      logic [31:0] value;
-@@ -2243,6 +2666,7 @@
+@@ -2243,6 +2695,7 @@
      write_register(TIMEOUT, 32'h1000);
      check_counters();
      $display("[%0d] directed: register map checked", edge_count);
