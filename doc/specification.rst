@@ -463,8 +463,9 @@ be reset with ``rst_n`` as well (see *Masbate-HDU integration notes*).
 and the copies. ``CONTROL.enable`` then reads 0, which holds all
 ``core_req_ready`` bits low until software has written the table and set
 ``enable`` again. No call is accepted while the table behind it is in
-reset. Calls already assembled, issued or held go on and complete with the
-reset values of ``TIMEOUT`` and the weights.
+reset. Calls already assembled, issued or held go on and complete. Each
+keeps the timeout that it took with its last beat, and the calls still
+waiting to issue are issued under the reset weights.
 
 The minimum reset lengths are given in *Masbate-HDU interface*, section
 Reset behaviour. They are set against the longest path that each reset must
