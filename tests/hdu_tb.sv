@@ -168,6 +168,8 @@ module hdu_tb;
     logic [63:0]  result;
     bit           timed_out;
     bit           overdue;
+    int           timeout_a;
+    int           timeout_b;
   } call_t;
 
   call_t calls [int];
@@ -182,6 +184,10 @@ module hdu_tb;
   // Shadow of the register file
   logic [31:0] control_value = '0;
   logic [31:0] timeout_value = 32'h1000;
+  logic [31:0] timeout_taken = 32'h1000;
+  bit timeout_window = 0;
+  int timeout_written_at = -100;
+  int timeout_settles_at = 1 << 30;
   logic [31:0] weight_value [4];
   logic [31:0] route_old [16];
   logic [31:0] route_new [16];
@@ -389,6 +395,13 @@ module hdu_tb;
   function automatic void reset_register_shadow();
     control_value = '0;
     timeout_value = 32'h1000;
+    timeout_window = 1;
+    timeout_written_at = edge_count;
+    timeout_settles_at = edge_count + 1;
+
+    // Accept the reset value for calls in flight as well, which the specification gives for this reset
+    foreach (calls[id])
+      calls[id].timeout_b = 32'h1000;
     for (int w = 0; w < 4; w++)
       weight_value[w] = '0;
     for (int k = 0; k < 16; k++)
@@ -407,6 +420,9 @@ module hdu_tb;
       control_value = value;
     end else if (address == TIMEOUT) begin
       timeout_value = merge(timeout_value, data, strobe) & 32'hFFFF;
+      timeout_window = 1;
+      timeout_written_at = edge_count;
+      timeout_settles_at = NEVER;
     end else if (address >= WEIGHT0 && address <= 12'h01C && address[1:0] == 2'b00) begin
       weight_value[address[3:2]] = merge(weight_value[address[3:2]], data, strobe);
     end else if (address >= ROUTE0 && address <= 12'h13C && address[1:0] == 2'b00) begin
@@ -466,6 +482,10 @@ module hdu_tb;
     call.result = '0;
     call.timed_out = 0;
     call.overdue = 0;
+
+    // A call whose last beat comes between a TIMEOUT write and its response may take either value
+    call.timeout_a = int'(timeout_taken);
+    call.timeout_b = (timeout_window && edge_count > timeout_written_at) ? int'(timeout_value) : int'(timeout_taken);
     if (open_call[c][call.thread] != 0)
       fail($sformatf("core %0d sent thread %0d while it was still open (bench error)", c, call.thread));
     calls[next_id] = call;
@@ -585,12 +605,44 @@ module hdu_tb;
     calls[id].result = response[63:0];
   endfunction
 
+  // First and last edge at which a call may time out, from the TIMEOUT that it took
+  function automatic int first_expiry(int id);
+    int a = calls[id].timeout_a;
+    int b = calls[id].timeout_b;
+    if (a == 0 && b == 0)
+      return NEVER;
+    if (a == 0 || (b != 0 && b < a))
+      return calls[id].accepted + b;
+    return calls[id].accepted + a;
+  endfunction
+
+  function automatic int last_expiry(int id);
+    int a = calls[id].timeout_a;
+    int b = calls[id].timeout_b;
+    if (a == 0 || b == 0)
+      return NEVER;
+    return calls[id].accepted + ((a > b) ? a : b);
+  endfunction
+
+  function automatic string timeout_of(int id);
+    if (calls[id].timeout_a == calls[id].timeout_b)
+      return $sformatf("%0d", calls[id].timeout_a);
+    return $sformatf("%0d or %0d", calls[id].timeout_a, calls[id].timeout_b);
+  endfunction
+
+  function automatic string place_of(int id);
+    if (!calls[id].issued)
+      return "in call assembly";
+    return $sformatf("in slot %0d of tile %0d", calls[id].tag[6:2], calls[id].tag[9:7]);
+  endfunction
+
   // Writeback of core c
   function automatic void check_writeback(int c, logic [71:0] data);
     logic [7:0] thread = data[71:64];
     logic [63:0] retval = data[63:0];
     int id = open_call[c][thread];
-    int deadline;
+    int first;
+    int last;
     if (id == 0) begin
       foreach (abandoned[old])
         if (edge_count <= abandoned[old] + 3)
@@ -602,7 +654,8 @@ module hdu_tb;
     open_calls--;
     calls_completed++;
     completed_by_core[c]++;
-    deadline = calls[id].accepted + int'(timeout_value);
+    first = first_expiry(id);
+    last = last_expiry(id);
 
     if (retval == RETVAL_EINVAL || retval == RETVAL_ENOSYS) begin
       int code = (retval == RETVAL_EINVAL) ? EINVAL : ENOSYS;
@@ -624,17 +677,18 @@ module hdu_tb;
       if (!timeouts_allowed)
         fail($sformatf("core %0d thread %0d helper %08h completed -ETIMEDOUT, %0d cycles after its last beat", c, thread,
                        calls[id].helper, wb_shown[c] - calls[id].accepted));
-      else if (timeout_value == 0)
-        fail($sformatf("core %0d thread %0d completed -ETIMEDOUT with timeouts off", c, thread));
-      else if (wb_shown[c] < deadline)
-        fail($sformatf("core %0d thread %0d completed -ETIMEDOUT %0d cycles after its last beat, TIMEOUT is %0d",
-                       c, thread, wb_shown[c] - calls[id].accepted, timeout_value));
-      else if (calls[id].answered && calls[id].answered_at + 3 < deadline)
+      else if (first == NEVER)
+        fail($sformatf("core %0d thread %0d completed -ETIMEDOUT with timeouts off (%s, %0d cycles after its last beat)",
+                       c, thread, place_of(id), wb_shown[c] - calls[id].accepted));
+      else if (wb_shown[c] < first)
+        fail($sformatf("core %0d thread %0d completed -ETIMEDOUT %0d cycles after its last beat, TIMEOUT is %s",
+                       c, thread, wb_shown[c] - calls[id].accepted, timeout_of(id)));
+      else if (calls[id].answered && calls[id].answered_at + 3 < first)
         fail($sformatf("core %0d thread %0d completed -ETIMEDOUT although its response came %0d cycles before the timeout",
-                       c, thread, deadline - calls[id].answered_at));
-      if (strict_timeout && wb_shown[c] > deadline + 8)
-        fail($sformatf("core %0d thread %0d timed out %0d cycles after its last beat, limit TIMEOUT + 8",
-                       c, thread, wb_shown[c] - calls[id].accepted));
+                       c, thread, first - calls[id].answered_at));
+      if (strict_timeout && last != NEVER && wb_shown[c] > last + 8)
+        fail($sformatf("core %0d thread %0d timed out %0d cycles after its last beat, limit TIMEOUT + 8 with TIMEOUT %s",
+                       c, thread, wb_shown[c] - calls[id].accepted, timeout_of(id)));
       timeouts_seen++;
       if (calls[id].issued) begin
         issued_expired++;
@@ -657,7 +711,7 @@ module hdu_tb;
       slots_counted[c]--;
       if (retval != calls[id].result)
         fail($sformatf("core %0d thread %0d retval %016h, accelerator returned %016h", c, thread, retval, calls[id].result));
-      if (timeout_value != 0 && timeouts_allowed && calls[id].answered_at > deadline + 3)
+      if (last != NEVER && timeouts_allowed && calls[id].answered_at > last + 3)
         fail($sformatf("core %0d thread %0d got its result although the response came after the timeout", c, thread));
       if (latency < return_latency_min) return_latency_min = latency;
       if (latency > return_latency_max) return_latency_max = latency;
@@ -717,6 +771,12 @@ module hdu_tb;
     bit is_axi;
     bit phase_changed;
     edge_count++;
+
+    // Calls from here on take the TIMEOUT written last
+    if (timeout_window && edge_count >= timeout_settles_at) begin
+      timeout_taken = timeout_value;
+      timeout_window = 0;
+    end
 
     // Show the start state, which Verilator randomizes under +verilator+rand+reset+2
     if (edge_count == 1)
@@ -936,6 +996,8 @@ module hdu_tb;
         write_pending = 0;
         if (route_window)
           close_route_window();
+        if (timeout_window && timeout_settles_at == NEVER)
+          timeout_settles_at = edge_count + 1;
       end
       if (first_axi_after_reset < 0 && ((axil_arvalid && axil_arready) || (axil_awvalid && axil_awready)))
         first_axi_after_reset = edge_count - axi_release;
@@ -1043,13 +1105,14 @@ module hdu_tb;
     end
 
     // Calls left without a writeback after TIMEOUT + 8
-    if (strict_timeout && timeout_value != 0 && !core_in_reset && rst_n)
+    if (strict_timeout && !core_in_reset && rst_n)
       foreach (calls[id])
-        if (!calls[id].timed_out && !calls[id].answered && !calls[id].overdue &&
-            edge_count > calls[id].accepted + int'(timeout_value) + 8) begin
+        if (!calls[id].timed_out && !calls[id].answered && !calls[id].overdue && last_expiry(id) != NEVER &&
+            edge_count > last_expiry(id) + 8) begin
           calls[id].overdue = 1;
-          fail($sformatf("core %0d thread %0d helper %08h has no writeback %0d cycles after its last beat, TIMEOUT is %0d",
-                         calls[id].core, calls[id].thread, calls[id].helper, edge_count - calls[id].accepted, timeout_value));
+          fail($sformatf("core %0d thread %0d helper %08h %s has no writeback %0d cycles after its last beat, TIMEOUT is %s",
+                         calls[id].core, calls[id].thread, calls[id].helper, place_of(id), edge_count - calls[id].accepted,
+                         timeout_of(id)));
         end
 
     // Core-domain reset
@@ -1417,6 +1480,49 @@ module hdu_tb;
     end
   endtask
 
+  // Scripted calls on every core, to ports 0, 1 and 2 in turn
+  logic [31:0] port_helper [PORTS] = '{32'd28, 32'd5, 32'd23};
+
+  task automatic call_every_core(int count, logic [7:0] first_thread);
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < count; k++)
+        cores.script[c].push_back(scripted_call(port_helper[(c + k) % PORTS], first_thread + 8'(k)));
+  endtask
+
+  task automatic wait_issued(int target, string name, int limit = 300);
+    int waited = 0;
+    while (total_issued() < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (total_issued() < target)
+      fail($sformatf("%s: %0d calls still waiting to issue after %0d cycles", name, target - total_issued(), limit));
+  endtask
+
+  task automatic wait_live(int target, string name, int limit = 200);
+    int waited = 0;
+    while (live_tags != target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (live_tags != target)
+      fail($sformatf("%s: %0d calls in flight after %0d cycles, expected %0d", name, live_tags, limit, target));
+  endtask
+
+  task automatic hold_accelerators(bit hold);
+    for (int p = 0; p < PORTS; p++) begin
+      accelerators_set(p, 100, 1, 1);
+      accelerators.hold[p] = hold;
+    end
+  endtask
+
+  task automatic expect_held(int expected, string name);
+    logic [31:0] value;
+    read_register(HELD, value);
+    if (value != 32'(expected))
+      fail($sformatf("HELD %0d %s, expected %0d", value, name, expected));
+  endtask
+
   task automatic assert_axi_reset();
     axil_aresetn <= 1'b0;
   endtask
@@ -1552,6 +1658,91 @@ module hdu_tb;
     check_counters();
   endtask
 
+  // Answer at once every call in the slots of one parity, in every tile
+  function automatic void answer_parity(int parity);
+    for (int s = parity; s < 16; s += 2)
+      void'(accelerators.release_slot(s));
+  endfunction
+
+  // Half the slots keep their calls while the other half take new calls under a new TIMEOUT
+  // The kept slots are those of one parity, so that two calls with kept_parity 1 and 0 test every slot both ways.
+  // The clock gates must not change the outcome, so one of the two calls holds them open (gate_override).
+  task automatic timeout_per_call(int kept_parity, bit gate_override);
+    string name = {"timeout, ", kept_parity ? "odd" : "even", " slots kept", gate_override ? ", clock gates open" : ""};
+    int freed_parity = 1 - kept_parity;
+    int base;
+    int timeouts;
+    int waited;
+
+    // Fill every slot with TIMEOUT 150
+    enable(gate_override);
+    write_register(TIMEOUT, 150);
+    hold_accelerators(1);
+    base = total_issued();
+    timeouts = timeouts_seen;
+    call_every_core(4, 8'h90);
+    wait_issued(base + 128, name);
+    check_tiles_full({name, ", after late responses freed every slot"});
+    expect_held(0, "with every slot in flight");
+
+    // Free the other parity and keep calling into it with timeouts off until the kept calls expire
+    // The new calls issue in most cycles up to the expiry, so that any slot that takes the timeout setting of
+    // a later call misses its own.
+    answer_parity(freed_parity);
+    wait_live(64, name);
+    write_register(TIMEOUT, 0);
+    if (timeouts_seen != timeouts)
+      fail($sformatf("%s: %0d calls timed out before the new calls (bench error)", name, timeouts_seen - timeouts));
+    base = total_issued();
+    cores_call(0, CORES - 1, 3'b111);
+    waited = 0;
+    while (timeouts_seen < timeouts + 64 && waited < 300) begin
+      @(posedge clk);
+      answer_parity(freed_parity);
+      waited++;
+    end
+    cores_stop();
+    waited = 0;
+    while (!(cores_idle() && open_calls == 0 && live_tags == 64) && waited < 100) begin
+      @(posedge clk);
+      answer_parity(freed_parity);
+      waited++;
+    end
+    wait_cycles(10);
+    expect_held(64, "with the kept calls timed out and the new ones answered");
+    $display("[%0d] %s: %0d kept calls with TIMEOUT 150 timed out among %0d new calls with timeouts off", edge_count,
+             name, timeouts_seen - timeouts, total_issued() - base);
+
+    // Hold calls with timeouts off in the freed slots, and call into the timed-out slots with TIMEOUT 60
+    base = total_issued();
+    call_every_core(2, 8'hA0);
+    wait_issued(base + 64, name);
+    check_tiles_full(name);
+    answer_parity(kept_parity);
+    wait_live(64, name);
+    write_register(TIMEOUT, 60);
+    base = total_issued();
+    timeouts = timeouts_seen;
+    call_every_core(2, 8'hB0);
+    wait_issued(base + 64, name);
+    check_tiles_full(name);
+
+    // The new calls time out, the calls with timeouts off stay in flight
+    waited = 0;
+    while (timeouts_seen < timeouts + 64 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    expect_held(64, "with the new calls timed out and the calls with timeouts off in flight");
+    check_tiles_full(name);
+    $display("[%0d] %s: %0d new calls with TIMEOUT 60 timed out, the calls with timeouts off are still in flight",
+             edge_count, name, timeouts_seen - timeouts);
+    drain();
+    enable();
+    check_counters();
+  endtask
+
   // Timeouts shorter than the accelerator, with late and stray responses
   task automatic test_timeout();
     logic [31:0] value;
@@ -1628,6 +1819,11 @@ module hdu_tb;
       accelerators.hold[p] = 0;
     drain();
     check_counters();
+
+    // Every slot takes a call again, each call with the TIMEOUT of its last beat
+    timeout_per_call(1, 1);
+    timeout_per_call(0, 0);
+    write_register(TIMEOUT, 60);
 
     // Reuse every slot with answers in time
     for (int p = 0; p < PORTS; p++)
