@@ -1482,6 +1482,7 @@ module hdu_tb;
 
   // Scripted calls on every core, to ports 0, 1 and 2 in turn
   logic [31:0] port_helper [PORTS] = '{32'd28, 32'd5, 32'd23};
+  logic [31:0] local_helper = NO_ROUTE_HELPER;
 
   task automatic call_every_core(int count, logic [7:0] first_thread);
     for (int c = 0; c < CORES; c++)
@@ -1521,6 +1522,28 @@ module hdu_tb;
     read_register(HELD, value);
     if (value != 32'(expected))
       fail($sformatf("HELD %0d %s, expected %0d", value, name, expected));
+  endtask
+
+  // Hold every writeback port with a -ENOSYS in its register, so that later results wait in their slots
+  task automatic hold_writebacks(logic [7:0] thread);
+    int waited = 0;
+    for (int c = 0; c < CORES; c++) begin
+      cores.wb_release[c] = 0;
+      cores.wb_policy[c] = 2;
+      cores.script[c].push_back(scripted_call(local_helper, thread));
+    end
+    while (core_wb_valid != '1 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core_wb_valid != '1)
+      fail($sformatf("writeback ports %08h hold a result after 100 cycles, expected all 32 to hold their -ENOSYS",
+                     core_wb_valid));
+  endtask
+
+  task automatic release_writebacks();
+    for (int c = 0; c < CORES; c++)
+      cores.wb_policy[c] = 0;
   endtask
 
   task automatic assert_axi_reset();
@@ -1743,6 +1766,77 @@ module hdu_tb;
     check_counters();
   endtask
 
+  // Every slot taken by a call that is issued as its timeout expires, then freed by its late response
+  // With TIMEOUT 2 a call can issue only in the cycle of its expiry, when the grant wins over the timeout.
+  task automatic late_after_expired_issue();
+    string name = "timeout, calls issued as their timeout expires";
+    int expired = issued_expired;
+    write_register(TIMEOUT, 2);
+    hold_accelerators(1);
+    cores_call(0, CORES - 1, 3'b111);
+    wait_cycles(150);
+    cores_stop();
+    wait_settled(20);
+    check_tiles_full({name, ", after the late responses of the short timeouts"});
+    expect_held(128, "with every slot held by a call issued as its timeout expired");
+    hold_accelerators(0);
+    wait_live(0, name);
+    $display("[%0d] %s: %0d calls issued with an expired timeout, every slot freed by its late response", edge_count,
+             name, issued_expired - expired);
+  endtask
+
+  // Late responses while the -ETIMEDOUT of every slot waits for the writeback register
+  // The slots of late_parity get their late responses then, the others once their -ETIMEDOUT has been written back.
+  task automatic late_while_pending(int late_parity);
+    string name = $sformatf("timeout, %0s slots answered late with the writebacks held", late_parity ? "odd" : "even");
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] stray_before;
+    logic [31:0] value;
+    int base;
+    int timeouts;
+    write_register(TIMEOUT, 70);
+    hold_writebacks(8'hC0);
+    hold_accelerators(1);
+    base = total_issued();
+    call_every_core(4, 8'hC4);
+    wait_issued(base + 128, name);
+    check_tiles_full({name, ", after late responses freed every slot"});
+    wait_cycles(80);
+    expect_held(128, "with every slot timed out and its -ETIMEDOUT waiting for the writeback register");
+
+    // Late responses to half the slots while their -ETIMEDOUT waits
+    read_register(COUNT_LATE, late_before);
+    read_register(COUNT_STRAY, stray_before);
+    for (int s = late_parity; s < 16; s += 2)
+      void'(accelerators.release_slot(s));
+    wait_live(64, name);
+    wait_cycles(8);
+    read_register(COUNT_LATE, late_after);
+    if (late_after - late_before != 32'd64)
+      fail($sformatf("COUNT_LATE rose by %0d for 64 late responses to slots whose -ETIMEDOUT waited for the writeback register, expected 64",
+                     late_after - late_before));
+    read_register(COUNT_STRAY, value);
+    if (value != stray_before)
+      fail($sformatf("COUNT_STRAY rose by %0d for late responses to slots whose -ETIMEDOUT waited for the writeback register, expected 0",
+                     value - stray_before));
+    expect_held(64, "after late responses to half the slots, while every -ETIMEDOUT still waits for the writeback register");
+    $display("[%0d] %s: COUNT_LATE rose by %0d", edge_count, name, late_after - late_before);
+
+    // Deliver every -ETIMEDOUT, then the other half's late responses
+    timeouts = timeouts_seen;
+    release_writebacks();
+    wait_settled(20);
+    if (timeouts_seen != timeouts + 128)
+      fail($sformatf("%s: %0d of 128 calls completed -ETIMEDOUT", name, timeouts_seen - timeouts));
+    expect_held(64, "after every -ETIMEDOUT was written back, with half the slots waiting for their late responses");
+    hold_accelerators(0);
+    wait_live(0, name);
+    wait_cycles(8);
+    expect_held(0, "after every late response");
+    $display("[%0d] %s: %0d -ETIMEDOUT written back, every slot freed", edge_count, name, timeouts_seen - timeouts);
+  endtask
+
   // Timeouts shorter than the accelerator, with late and stray responses
   task automatic test_timeout();
     logic [31:0] value;
@@ -1859,6 +1953,18 @@ module hdu_tb;
       drain();
       $display("[%0d] timeout: TIMEOUT %0d, %0d issued calls timed out", edge_count, limit, issued_expired - expired_before);
     end
+    check_counters();
+
+    // Slots freed by late responses on every path take calls again
+    late_after_expired_issue();
+    late_while_pending(0);
+    late_while_pending(1);
+    write_register(TIMEOUT, 0);
+    hold_accelerators(1);
+    call_every_core(4, 8'hC8);
+    wait_issued(total_issued() + 128, "timeout");
+    check_tiles_full("timeout, after late responses freed every slot");
+    drain();
     check_counters();
   endtask
 
