@@ -180,6 +180,7 @@ module hdu_tb;
   int next_id = 1;
   int open_calls = 0;
   int live_tags = 0;
+  logic [63:0] second_result [int];
 
   // Shadow of the register file
   logic [31:0] control_value = '0;
@@ -544,6 +545,13 @@ module hdu_tb;
       foreach (abandoned[old])
         if (edge_count <= abandoned[old] + 3)
           return;
+      foreach (calls[other])
+        if (calls[other].core / 4 == int'(tag[9:7]) && !calls[other].issued && calls[other].helper[13:0] == helper &&
+            calls[other].args == args) begin
+          fail($sformatf("core %0d thread %0d helper %04h reached port %0d, expected %s", calls[other].core,
+                         calls[other].thread, helper, p, outcome_name(calls[other].outcome_a)));
+          return;
+        end
       if (found_elsewhere(helper, args))
         fail($sformatf("port %0d request tag %03h carries tile %0d, which did not send the call", p, tag, tag[9:7]));
       else
@@ -709,7 +717,10 @@ module hdu_tb;
     end else begin
       int latency = wb_shown[c] - calls[id].answered_at;
       slots_counted[c]--;
-      if (retval != calls[id].result)
+      if (second_result.exists(id) && retval == second_result[id])
+        fail($sformatf("core %0d thread %0d retval %016h from a second response to its tag %03h, expected the first, %016h",
+                       c, thread, retval, calls[id].tag, calls[id].result));
+      else if (retval != calls[id].result)
         fail($sformatf("core %0d thread %0d retval %016h, accelerator returned %016h", c, thread, retval, calls[id].result));
       if (last != NEVER && timeouts_allowed && calls[id].answered_at > last + 3)
         fail($sformatf("core %0d thread %0d got its result although the response came after the timeout", c, thread));
@@ -1654,6 +1665,135 @@ module hdu_tb;
       @(posedge clk);
     drain();
     check_counters();
+
+    // Routed and unrouted helpers of the vector table
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 15; k >= 0; k--)
+        if (outcome_of(32'(route_table[k][13:0]), '0, route_table) == p)
+          port_helper[p] = 32'(route_table[k][13:0]);
+    for (int k = 15; k >= 0; k--)
+      if (outcome_of(32'(route_table[k][13:0]), '0, route_table) == ENOSYS)
+        local_helper = 32'(route_table[k][13:0]);
+
+    neighbour_calls(route_table);
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 1, 1);
+    writeback_without_ready();
+    stray_on_held_results();
+    drain();
+    check_counters();
+  endtask
+
+  // Every one-bit neighbour of every routed helper, from every core
+  task automatic neighbour_calls(logic [31:0] route_table [16]);
+    logic [13:0] routed [$];
+    int unrouted = 0;
+    for (int k = 0; k < 16; k++) begin
+      logic [13:0] helper = route_table[k][13:0];
+      bit known = 0;
+      foreach (routed[i])
+        if (routed[i] == helper)
+          known = 1;
+      if (!known && outcome_of(32'(helper), '0, route_table) < PORTS)
+        routed.push_back(helper);
+    end
+    foreach (routed[i])
+      for (int b = 0; b < 14; b++)
+        if (outcome_of(32'(routed[i] ^ 14'(1 << b)), '0, route_table) == ENOSYS)
+          unrouted++;
+    for (int c = 0; c < CORES; c++) begin
+      int thread = 0;
+      foreach (routed[i])
+        for (int b = 0; b < 14; b++)
+          cores.script[c].push_back(scripted_call(32'(routed[i] ^ 14'(1 << b)), 8'(thread++)));
+    end
+    $display("[%0d] vectors: %0d neighbours of %0d routed helpers queued on every core, %0d of them unrouted", edge_count,
+             14 * routed.size(), routed.size(), unrouted);
+    while (!cores_idle())
+      @(posedge clk);
+    drain();
+  endtask
+
+  // Results reach the writeback register while core_wb_ready is low
+  task automatic writeback_without_ready();
+    for (int c = 0; c < CORES; c++) begin
+      logic [7:0] thread = 8'hF0;
+      int shown = wb_shown[c];
+      int id = 0;
+      int waited = 0;
+      cores.wb_release[c] = 0;
+      cores.wb_policy[c] = 2;
+      wait_cycles(2);
+      cores.script[c].push_back(scripted_call(port_helper[c % PORTS], thread));
+      while (waited < 100 && !(open_call[c][thread] != 0 && calls[open_call[c][thread]].answered)) begin
+        @(posedge clk);
+        waited++;
+      end
+      id = open_call[c][thread];
+      if (id == 0 || !calls[id].answered) begin
+        fail($sformatf("core %0d thread %0d got no response in 100 cycles", c, thread));
+        continue;
+      end
+      while (edge_count < calls[id].answered_at + 6)
+        @(posedge clk);
+      if (core_wb_ready[c])
+        fail($sformatf("core %0d: core_wb_ready high while the core holds it low (bench error)", c));
+      if (wb_shown[c] == shown)
+        fail($sformatf("core %0d: core_wb_valid still low %0d cycles after the response to thread %0d, with core_wb_ready low and the writeback register empty, expected the result at cycle 3",
+                       c, edge_count - calls[id].answered_at, thread));
+      else if (wb_shown[c] - calls[id].answered_at != 3)
+        fail($sformatf("core %0d: with core_wb_ready low, the result for thread %0d reached core_wb_valid %0d cycles after its response, expected 3",
+                       c, thread, wb_shown[c] - calls[id].answered_at));
+      cores.wb_policy[c] = 0;
+      waited = 0;
+      while (open_call[c][thread] != 0 && waited < 20) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    $display("[%0d] vectors: every core got its result on core_wb_valid with core_wb_ready low", edge_count);
+  endtask
+
+  // Second responses to results that wait in their slots are strays
+  task automatic stray_on_held_results();
+    string name = "vectors, second responses to held results";
+    int held [$];
+    logic [31:0] stray_before;
+    logic [31:0] value;
+    int base;
+    int waited = 0;
+    hold_writebacks(8'hE0);
+    hold_accelerators(1);
+    base = total_issued();
+    call_every_core(4, 8'hE4);
+    wait_issued(base + 128, name);
+    check_tiles_full(name);
+    foreach (calls[id])
+      if (calls[id].issued && !calls[id].answered)
+        held.push_back(id);
+
+    // Answer every call once, so that each result waits in its slot
+    hold_accelerators(0);
+    wait_live(0, name);
+    wait_cycles(8);
+    read_register(COUNT_STRAY, stray_before);
+    foreach (held[i]) begin
+      second_result[held[i]] = ~calls[held[i]].result;
+      accelerators.inject(i % PORTS, calls[held[i]].tag, ~calls[held[i]].result);
+    end
+    while (accelerators.pending.size() != 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+    read_register(COUNT_STRAY, value);
+    if (value - stray_before != 32'(held.size()))
+      fail($sformatf("COUNT_STRAY rose by %0d for %0d second responses to results held in their slots, expected %0d",
+                     value - stray_before, held.size(), held.size()));
+    $display("[%0d] %s: %0d results held, COUNT_STRAY rose by %0d", edge_count, name, held.size(), value - stray_before);
+    release_writebacks();
+    wait_settled(20);
+    second_result.delete();
   endtask
 
   // Random accelerator back-pressure with timeouts off
