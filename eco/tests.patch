@@ -57,15 +57,14 @@
  Reset model
  ~~~~~~~~~~~
  
-@@ -265,11 +302,15 @@
-        a call that issues as its timeout expires and is freed by its late
+@@ -266,11 +303,14 @@
         response. Last, with every writeback port held behind a -ENOSYS, every
         slot times out, half get their late responses while their -ETIMEDOUT
--       waits, and the other half after it has been written back
-+       waits, and the other half after it has been written back. Each
-+       counter is cleared with a read beside it while the strays arrive, and
-+       again while timeouts and late responses come, and ``HELD`` is written
-+       while it reads 1 and 128
+        waits, and the other half after it has been written back, once for
+-       each parity
++       each parity. Each counter is cleared with a read beside it while the
++       strays arrive, and again while timeouts and late responses come, and
++       ``HELD`` is written while it reads 1 and 128
       - ``HELD`` is 1 while the timed-out slot waits. Every tile keeps exactly
         16 timed-out slots and ``HELD`` reads 128 until the late responses
 -       come. Every call without a result gets its -ETIMEDOUT within
@@ -76,7 +75,7 @@
         Each call keeps the ``TIMEOUT`` of its last beat: the kept calls time
         out in time and the calls with timeouts off never do. ``COUNT_LATE``
         rises by 64 for the late responses that meet a waiting -ETIMEDOUT,
-@@ -296,12 +337,19 @@
+@@ -297,12 +337,19 @@
         Then ``axil_aresetn`` alone for 8 ``clk_axi`` cycles in mid-traffic,
         twice, with a read in the first cycle after it, and only the even
         entries, then only the odd ones, written again before ``enable``.
@@ -99,7 +98,7 @@
     * - Power-up with the resets alone (``+first``, in ``axireset`` with
         ``axil_aresetn`` first and in ``resets`` at seed 19 with ``rst_n``
         first)
-@@ -332,13 +380,22 @@
+@@ -333,13 +380,22 @@
         one reset leading or trailing the other by 1 or 2 edges, at assertion
         and at release. Every release comes with an access: core beats and a
         stray response, and an AXI4-Lite read after ``axil_aresetn`` or a read
@@ -124,7 +123,7 @@
     * - ``directed``
       - Register map and reset values, write strobes, read and write of one
         register together, routing rules, uncontended latency, one call on
-@@ -352,7 +409,11 @@
+@@ -353,7 +409,11 @@
         in the same cycle. Then three cores of each tile in turn sending one
         call each to ports 0, 1 and 2 in the same cycle, three times, started
         on each residue of the cycle count modulo 3. Last, weighted shares in
@@ -137,7 +136,7 @@
       - Request latency at most 6 and return latency at most 5 cycles, and
         return latency 3 for the calls with nothing else in flight, the
         three results by cycle 5, neighbours of the held core complete at
-@@ -364,7 +425,11 @@
+@@ -365,7 +425,11 @@
         order (0, 1, 2 or 1, 2, 0 or 2, 0, 1), and each port is first once in
         the three tries. Weights 3/0/1/0 give the larger
         shares to the heavier cores of every tile, and every core at least a
@@ -150,7 +149,7 @@
  
  Results on the current RTL
  --------------------------
-@@ -681,6 +746,14 @@
+@@ -682,6 +746,14 @@
  of one idle tile sent to the three ports together (``directed``). Under load
  the bench checks the allocator through its bounds and least shares.
  
