@@ -223,6 +223,16 @@ module hdu_tb;
   int first_axi_after_reset = -1;
   logic [9:0] last_tag [CORES];
 
+  // Per-core record of beats, requests and results that waited in a slot
+  int accepted_by_core [CORES];
+  int beats_taken [CORES];
+  bit offering [CORES];
+  int offer_edge [CORES];
+  int call_span [CORES];
+  int slots_now [CORES];
+  int request_edge [CORES][256];
+  bit slot_waited [8][16][4];
+
   // Reset history
   localparam int NEVER = 1 << 30;
   int rst_low_run = 0;
@@ -320,6 +330,14 @@ module hdu_tb;
       wb_shown[c] = 0;
       beat_index[c] = 0;
       last_tag[c] = '0;
+      accepted_by_core[c] = 0;
+      beats_taken[c] = 0;
+      offering[c] = 0;
+      offer_edge[c] = 0;
+      call_span[c] = 0;
+      slots_now[c] = 0;
+      for (int t = 0; t < 256; t++)
+        request_edge[c][t] = -1;
       for (int t = 0; t < 256; t++)
         open_call[c][t] = 0;
     end
@@ -423,6 +441,7 @@ module hdu_tb;
     for (int c = 0; c < CORES; c++) begin
       unissued[c].delete();
       beat_index[c] = 0;
+      offering[c] = 0;
       slots_counted[c] = 0;
       for (int t = 0; t < 256; t++)
         open_call[c][t] = 0;
@@ -472,6 +491,7 @@ module hdu_tb;
     open_call[c][call.thread] = next_id;
     open_calls++;
     calls_accepted++;
+    accepted_by_core[c]++;
     if (call.outcome_a < PORTS || call.outcome_b < PORTS)
       unissued[c].push_back(next_id);
     next_id++;
@@ -530,7 +550,19 @@ module hdu_tb;
         fail($sformatf("port %0d request tag %03h helper %04h matches no call waiting to issue (lost field, or sent twice)", p, tag, helper));
       return;
     end
+
+    // Calls of one core port reach a port in the order of their last beats
+    for (int i = 0; i < position; i++) begin
+      int older = unissued[core][i];
+      bit may_expire = timeouts_allowed && (timeout_value == 0 || edge_count >= calls[older].accepted + int'(timeout_value));
+      if (!calls[older].timed_out && !may_expire && calls[older].outcome_a == p && calls[older].outcome_b == p) begin
+        fail($sformatf("core %0d thread %0d reached port %0d ahead of thread %0d, whose last beat was taken %0d cycles earlier (expected the order of the last beats)",
+                       core, calls[id].thread, p, calls[older].thread, calls[id].accepted - calls[older].accepted));
+        break;
+      end
+    end
     unissued[core].delete(position);
+    request_edge[core][calls[id].thread] = req_shown[p];
     if (p != calls[id].outcome_a && p != calls[id].outcome_b)
       fail($sformatf("core %0d thread %0d helper %04h reached port %0d, expected %s", core, calls[id].thread,
                      helper, p, outcome_name(calls[id].outcome_a)));
@@ -573,6 +605,7 @@ module hdu_tb;
     end
     live_tag[tag] = 0;
     live_tags--;
+
     if (!calls.exists(id))
       return;
     if (calls[id].timed_out) begin
@@ -659,6 +692,8 @@ module hdu_tb;
         fail($sformatf("core %0d thread %0d retval %016h, accelerator returned %016h", c, thread, retval, calls[id].result));
       if (timeout_value != 0 && timeouts_allowed && calls[id].answered_at > deadline + 3)
         fail($sformatf("core %0d thread %0d got its result although the response came after the timeout", c, thread));
+      if (latency > 3 && calls[id].tag[6:2] < 5'd16)
+        slot_waited[c / 4][calls[id].tag[6:2]][c % 4] = 1;
       if (latency < return_latency_min) return_latency_min = latency;
       if (latency > return_latency_max) return_latency_max = latency;
       if (strict_latency && latency > 5)
@@ -957,7 +992,12 @@ module hdu_tb;
 
     // Core call ports, judged once reset has acted
     for (int c = 0; c < CORES; c++) begin
+      if (core_req_valid[c] && beat_index[c] == 0 && !offering[c]) begin
+        offering[c] = 1;
+        offer_edge[c] = edge_count;
+      end
       if (core_req_valid[c] && core_req_ready[c] && reset_seen) begin
+        beats_taken[c]++;
         if (core_in_reset)
           fail($sformatf("core %0d beat accepted while the core domain is in reset", c));
         if (!control_value[0] && edge_count > enable_changed + 12)
@@ -975,6 +1015,8 @@ module hdu_tb;
         end
         if (beat_index[c] == 2) begin
           beat_index[c] = 0;
+          offering[c] = 0;
+          call_span[c] = edge_count - offer_edge[c];
           new_call(c);
         end else begin
           beat_index[c]++;
@@ -1021,6 +1063,7 @@ module hdu_tb;
       if (core_wb_valid[c] && id != 0 && calls.exists(id))
         if (calls[id].issued && !calls[id].timed_out)
           counted--;
+      slots_now[c] = counted;
       if (counted > slots_counted_max[c])
         slots_counted_max[c] = counted;
       if (counted > 13 && rst_n && !core_in_reset)
@@ -1639,7 +1682,7 @@ module hdu_tb;
 
     // Late responses while every -ETIMEDOUT waits for its writeback
     strict_timeout = 0;
-    write_register(TIMEOUT, 40);
+    write_register(TIMEOUT, 32);
     for (int c = 0; c < CORES; c++)
       cores.wb_policy[c] = 2;
     for (int p = 0; p < PORTS; p++)
