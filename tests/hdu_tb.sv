@@ -1593,6 +1593,482 @@ module hdu_tb;
     drain(4000);
     report_latency();
     check_counters();
+    test_queues();
+    drain();
+    check_counters();
+  endtask
+
+  // Core of a tile-interleaved order, so that three neighbours in it sit in three tiles
+  function automatic int core_in_turn(int position);
+    return 4 * (position % 8) + (position / 8) % 4;
+  endfunction
+
+  // A scripted call from core c to one port, on a thread of its own
+  int script_thread [CORES];
+
+  function automatic logic [383:0] port_call(int c, int port);
+    logic [7:0] thread = 8'(128 + script_thread[c] % 128);
+    script_thread[c]++;
+    request_edge[c][thread] = -1;
+    return scripted_call(helpers[port + 3 * $urandom_range(4)], thread);
+  endfunction
+
+  // Open calls of core k in every tile
+  function automatic int open_in_column(int k);
+    int count = 0;
+    for (int t = 0; t < 8; t++)
+      for (int thread = 0; thread < 256; thread++)
+        if (open_call[4 * t + k][thread] != 0)
+          count++;
+    return count;
+  endfunction
+
+  task automatic wait_accepted(int core [3], int target [3], int count, string name, int limit = 150);
+    int waited = 0;
+    bit done = 0;
+    while (!done && waited < limit) begin
+      done = 1;
+      for (int j = 0; j < count; j++)
+        if (accepted_by_core[core[j]] < target[j])
+          done = 0;
+      if (!done) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    for (int j = 0; j < count; j++)
+      if (accepted_by_core[core[j]] < target[j])
+        fail($sformatf("%s: core %0d still had %0d of its calls to send after %0d cycles, expected none", name, core[j],
+                       target[j] - accepted_by_core[core[j]], limit));
+  endtask
+
+  task automatic wait_completed(int core [3], int target [3], int count, string name, int limit = 200);
+    int waited = 0;
+    bit done = 0;
+    while (!done && waited < limit) begin
+      done = 1;
+      for (int j = 0; j < count; j++)
+        if (completed_by_core[core[j]] < target[j])
+          done = 0;
+      if (!done) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    for (int j = 0; j < count; j++)
+      if (completed_by_core[core[j]] < target[j])
+        fail($sformatf("%s: core %0d still waited for %0d writebacks after %0d cycles, expected none", name, core[j],
+                       target[j] - completed_by_core[core[j]], limit));
+  endtask
+
+  // Two calls of one core wait for one stopped port, three tiles on three ports at a time
+  // Five calls fill the port's output FIFO, so that the sixth (A) and seventh (B) wait in the
+  // core's two assembly registers and the eighth (C) must wait at the core port. In the second
+  // round A is sent after a pause, and every core has sent an odd number of calls since its
+  // first round, so that A and B sit in the other registers.
+  int round_mark [CORES];
+
+  task automatic shift_registers();
+    int target [CORES];
+    int waited = 0;
+    bit done = 0;
+    for (int c = 0; c < CORES; c++) begin
+      target[c] = completed_by_core[c];
+      if ((accepted_by_core[c] - round_mark[c]) % 2 == 0) begin
+        cores.script[c].push_back(port_call(c, c % PORTS));
+        target[c]++;
+      end
+    end
+    while (!done && waited < 100) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < CORES; c++)
+        if (completed_by_core[c] < target[c])
+          done = 0;
+    end
+  endtask
+
+  task automatic same_port_round(int first, int turn, bit second);
+    int core [3];
+    int port [3];
+    int count = 0;
+    int base [3];
+    int target [3];
+    int done [3];
+    int taken [3];
+    logic [383:0] call;
+    logic [7:0] thread_a [3];
+    logic [7:0] thread_b [3];
+    logic [7:0] thread_c [3];
+    string name = $sformatf("first same-port round at %0d", first);
+    if (second)
+      name = $sformatf("second same-port round at %0d", first);
+    for (int j = 0; j < 3 && first + j < CORES; j++) begin
+      core[count] = core_in_turn(first + j);
+      port[count] = (j + turn) % PORTS;
+      count++;
+    end
+
+    for (int j = 0; j < count; j++) begin
+      round_mark[core[j]] = accepted_by_core[core[j]];
+      base[j] = accepted_by_core[core[j]];
+      done[j] = completed_by_core[core[j]] + 8;
+    end
+
+    // Stop the ports and queue five calls and the first waiting one
+    for (int j = 0; j < count; j++)
+      accelerators.ready_pct[port[j]] = 0;
+    wait_cycles(2);
+    for (int j = 0; j < count; j++) begin
+      for (int k = 0; k < 5; k++)
+        cores.script[core[j]].push_back(port_call(core[j], port[j]));
+      target[j] = base[j] + 5;
+      if (!second) begin
+        call = port_call(core[j], port[j]);
+        thread_a[j] = call[7:0];
+        cores.script[core[j]].push_back(call);
+        target[j]++;
+      end
+    end
+    wait_accepted(core, target, count, name);
+    wait_cycles(4);
+    if (second) begin
+      for (int j = 0; j < count; j++) begin
+        call = port_call(core[j], port[j]);
+        thread_a[j] = call[7:0];
+        cores.script[core[j]].push_back(call);
+        target[j]++;
+      end
+      wait_accepted(core, target, count, name);
+      wait_cycles(2);
+    end
+
+    // Send B while A waits, and check that its beats are taken back to back
+    for (int j = 0; j < count; j++) begin
+      call = port_call(core[j], port[j]);
+      thread_b[j] = call[7:0];
+      cores.script[core[j]].push_back(call);
+      target[j]++;
+    end
+    wait_accepted(core, target, count, name);
+    for (int j = 0; j < count; j++)
+      if (call_span[core[j]] != 2)
+        fail($sformatf("core %0d: thread %0d was taken %0d cycles after its beat 0 was offered with one call waiting, expected 2 (beats on consecutive cycles)",
+                       core[j], thread_b[j], call_span[core[j]]));
+
+    // Offer C while A and B wait, and check that none of its beats is taken
+    for (int j = 0; j < count; j++) begin
+      call = port_call(core[j], port[j]);
+      thread_c[j] = call[7:0];
+      cores.script[core[j]].push_back(call);
+      taken[j] = beats_taken[core[j]];
+    end
+    wait_cycles(6);
+    for (int j = 0; j < count; j++)
+      if (beats_taken[core[j]] != taken[j])
+        fail($sformatf("core %0d: %0d beats of thread %0d were taken while threads %0d and %0d waited for stopped port %0d, expected none",
+                       core[j], beats_taken[core[j]] - taken[j], thread_c[j], thread_a[j], thread_b[j], port[j]));
+
+    // Restart the ports: A and B reach them on consecutive cycles
+    for (int j = 0; j < count; j++)
+      accelerators.ready_pct[port[j]] = 100;
+    wait_completed(core, done, count, name);
+    for (int j = 0; j < count; j++) begin
+      int edge_a = request_edge[core[j]][thread_a[j]];
+      int edge_b = request_edge[core[j]][thread_b[j]];
+      if (edge_a < 0 || edge_b != edge_a + 1)
+        fail($sformatf("core %0d: threads %0d and %0d waited together for port %0d and reached it at cycles %0d and %0d, expected consecutive cycles",
+                       core[j], thread_a[j], thread_b[j], port[j], edge_a, edge_b));
+    end
+    $display("[%0d] backpressure: %s, cores %0d, %0d, %0d on ports %0d, %0d, %0d, A and B at cycles +%0d, +%0d, +%0d",
+             edge_count, name, core[0], core[1], count > 2 ? core[2] : -1, port[0], port[1], count > 2 ? port[2] : -1,
+             request_edge[core[0]][thread_b[0]] - request_edge[core[0]][thread_a[0]],
+             request_edge[core[1]][thread_b[1]] - request_edge[core[1]][thread_a[1]],
+             count > 2 ? request_edge[core[2]][thread_b[2]] - request_edge[core[2]][thread_a[2]] : 0);
+  endtask
+
+  // The younger of two waiting calls goes to a port of its own
+  // Ports a, b and c restart in turn. The cores behind a and b find the port of their younger
+  // call still stopped when their older call issues, the core behind c finds it free.
+  task automatic next_port_round(int round);
+    int core [3];
+    int port [3];
+    int second_port [3];
+    int target [3];
+    int done [3];
+    logic [383:0] call;
+    string name = $sformatf("next-port round %0d", round);
+    for (int j = 0; j < 3; j++) begin
+      core[j] = core_in_turn((2 * round + j) % CORES);
+      port[j] = (round + j) % PORTS;
+      second_port[j] = (round + j + 1) % PORTS;
+    end
+    for (int p = 0; p < PORTS; p++)
+      accelerators.ready_pct[p] = 0;
+    wait_cycles(2);
+    for (int j = 0; j < 3; j++) begin
+      target[j] = accepted_by_core[core[j]] + 7;
+      done[j] = completed_by_core[core[j]] + 7;
+      for (int k = 0; k < 6; k++)
+        cores.script[core[j]].push_back(port_call(core[j], port[j]));
+      cores.script[core[j]].push_back(port_call(core[j], second_port[j]));
+    end
+    wait_accepted(core, target, 3, name);
+    wait_cycles(4);
+    for (int j = 0; j < 3; j++) begin
+      accelerators.ready_pct[port[j]] = 100;
+      wait_cycles(6);
+    end
+    wait_completed(core, done, 3, name);
+    $display("[%0d] backpressure: %s, cores %0d, %0d, %0d sent their last call to port %0d, %0d, %0d",
+             edge_count, name, core[0], core[1], core[2], second_port[0], second_port[1], second_port[2]);
+  endtask
+
+  // Each core of every tile at its slot cap with its writeback held, then writebacks taken one or two at a time
+  task automatic cap_round(int k);
+    int issued [8];
+    int completed [8];
+    int most;
+    int waited = 0;
+    bit full = 0;
+    int releases [2] = '{1, 2};
+    for (int t = 0; t < 8; t++) begin
+      cores.wb_policy[4 * t + k] = 2;
+      cores.wb_release[4 * t + k] = 0;
+      cores_call(4 * t + k, 4 * t + k, 3'b111);
+    end
+    while (!full && waited < 200) begin
+      @(posedge clk);
+      waited++;
+      full = 1;
+      for (int t = 0; t < 8; t++)
+        if (slots_now[4 * t + k] < 13)
+          full = 0;
+    end
+    wait_cycles(4);
+    for (int t = 0; t < 8; t++)
+      if (slots_now[4 * t + k] != 13)
+        fail($sformatf("core %0d holds %0d slots with its writeback held and calls waiting, expected its cap of 13",
+                       4 * t + k, slots_now[4 * t + k]));
+
+    // Take one or two writebacks; the same number of calls must issue, and no more
+    foreach (releases[r]) begin
+      for (int t = 0; t < 8; t++) begin
+        issued[t] = issued_by_core[4 * t + k];
+        completed[t] = completed_by_core[4 * t + k];
+        cores.wb_release[4 * t + k] = releases[r];
+      end
+      wait_cycles(20);
+      for (int t = 0; t < 8; t++) begin
+        int c = 4 * t + k;
+        int taken = completed_by_core[c] - completed[t];
+        if (taken == 0)
+          fail($sformatf("core %0d: no writeback taken in %0d ready cycles at its cap, expected at least one", c, releases[r]));
+        else if (issued_by_core[c] - issued[t] != taken)
+          fail($sformatf("core %0d issued %0d calls after %0d of its writebacks were taken at its cap, expected %0d",
+                         c, issued_by_core[c] - issued[t], taken, taken));
+      end
+    end
+
+    // Let the held results go
+    for (int t = 0; t < 8; t++) begin
+      cores_stop(4 * t + k, 4 * t + k);
+      cores.wb_policy[4 * t + k] = 0;
+    end
+    waited = 0;
+    while (waited < 200 && open_in_column(k) > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    most = 0;
+    for (int t = 0; t < 8; t++)
+      if (slots_counted_max[4 * t + k] > most)
+        most = slots_counted_max[4 * t + k];
+    $display("[%0d] backpressure: core %0d of every tile held 13 slots, at most %0d, and issued one call for each writeback taken",
+             edge_count, k, most);
+  endtask
+
+  // Two or three results of every core wait in their slots while its writeback is held
+  task automatic held_results_round(int shift);
+    int completed [CORES];
+    int waited = 0;
+    bit done = 0;
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 1;
+    for (int c = 0; c < CORES; c++) begin
+      int calls_sent = 3 + (c + shift) % 2;
+      cores.wb_policy[c] = 2;
+      cores.wb_release[c] = 0;
+      completed[c] = completed_by_core[c] + calls_sent;
+      for (int n = 0; n < calls_sent; n++)
+        cores.script[c].push_back(port_call(c, n % PORTS));
+    end
+    wait_settled(10, 200);
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 0;
+    while (waited < 200 && accelerators.pending.size() > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(6);
+    for (int c = 0; c < CORES; c++)
+      cores.wb_policy[c] = 0;
+    waited = 0;
+    while (!done && waited < 100) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < CORES; c++)
+        if (completed_by_core[c] < completed[c])
+          done = 0;
+    end
+    for (int c = 0; c < CORES; c++)
+      if (completed_by_core[c] < completed[c])
+        fail($sformatf("core %0d still waited for %0d writebacks 100 cycles after its held results were released, expected none", c,
+                       completed[c] - completed_by_core[c]));
+    $display("[%0d] backpressure: cores %0d and %0d of every tile had two results wait in their slots, the other two three",
+             edge_count, shift, shift + 2);
+  endtask
+
+  // Wait until core k of every tile has issued its calls up to target
+  task automatic wait_issued(int k, int target [8], int limit = 60);
+    int waited = 0;
+    bit done = 0;
+    while (!done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int t = 0; t < 8; t++)
+        if (issued_by_core[4 * t + k] < target[t])
+          done = 0;
+    end
+  endtask
+
+  // Every slot of every tile times out with a call of core k, then slots 13 to 15 take the next core's calls
+  // Each slot that timed out stays held until its late response, so the next core can only take
+  // the slots whose late responses were released, whatever the order in which slots are allocated.
+  // Every port holds its responses, and the model answers the calls of chosen slots on request.
+  task automatic timeout_round(int k);
+    int next = (k + 1) % 4;
+    int target [8];
+    int used [8];
+    int waited = 0;
+    bit done = 0;
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 1;
+    for (int t = 0; t < 8; t++) begin
+      target[t] = completed_by_core[4 * t + k] + 16;
+      for (int n = 0; n < 16; n++)
+        cores.script[4 * t + k].push_back(port_call(4 * t + k, (n + t) % PORTS));
+    end
+    while (!done && waited < 200) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int t = 0; t < 8; t++)
+        if (completed_by_core[4 * t + k] < target[t])
+          done = 0;
+    end
+    for (int t = 0; t < 8; t++) begin
+      logic [15:0] slots = '0;
+      if (completed_by_core[4 * t + k] < target[t])
+        fail($sformatf("core %0d got %0d of its 16 -ETIMEDOUT with its calls held and TIMEOUT %0d, expected all", 4 * t + k,
+                       16 - target[t] + completed_by_core[4 * t + k], timeout_value));
+      foreach (calls[id])
+        if (calls[id].core == 4 * t + k && calls[id].issued && calls[id].timed_out)
+          slots[calls[id].tag[5:2]] = 1'b1;
+      used[t] = $countones(slots);
+    end
+    answer_high_slots();
+
+    // The next core's first result fills its writeback register, so that the results of its next
+    // three calls, which can only take slots 13 to 15, wait there
+    for (int t = 0; t < 8; t++) begin
+      int c = 4 * t + next;
+      target[t] = issued_by_core[c] + 1;
+      cores.wb_policy[c] = 2;
+      cores.wb_release[c] = 0;
+      cores.script[c].push_back(port_call(c, t % PORTS));
+    end
+    wait_issued(next, target);
+    answer_high_slots();
+    for (int t = 0; t < 8; t++) begin
+      int c = 4 * t + next;
+      target[t] = issued_by_core[c] + 3;
+      for (int n = 0; n < 3; n++)
+        cores.script[c].push_back(port_call(c, (n + t) % PORTS));
+    end
+    wait_issued(next, target);
+    answer_high_slots();
+    for (int t = 0; t < 8; t++)
+      cores.wb_policy[4 * t + next] = 0;
+
+    // Release the other late responses
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 0;
+    waited = 0;
+    while (waited < 100 && live_tags > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("[%0d] backpressure: core %0d of each tile timed out in %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d slots, core %0d took slots 13 to 15",
+             edge_count, k, used[0], used[1], used[2], used[3], used[4], used[5], used[6], used[7], next);
+  endtask
+
+  // Answer the calls in slots 13 to 15 of every tile and wait for the answers to arrive
+  task automatic answer_high_slots();
+    int waited = 0;
+    bit done = 0;
+    for (int s = 13; s < 16; s++)
+      void'(accelerators.release_slot(s));
+    while (!done && waited < 60) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int t = 0; t < 8; t++)
+        if (live_in_tile(t) > 13)
+          done = 0;
+    end
+    wait_cycles(4);
+  endtask
+
+  // Queues at stopped ports, slot caps and results waiting in slots, all cores in turn
+  task automatic test_queues();
+    int covered [8];
+    for (int p = 0; p < PORTS; p++) begin
+      accelerators_set(p, 100, 1, 3);
+      accelerators.hold[p] = 0;
+    end
+    cores_gaps(0);
+    for (int c = 0; c < CORES; c++)
+      script_thread[c] = 0;
+    $display("[%0d] backpressure: queues at stopped ports, three tiles at a time", edge_count);
+    for (int first = 0; first < CORES; first += 3)
+      same_port_round(first, first / 3, 0);
+    for (int round = 0; round < 16; round++)
+      next_port_round(round);
+    shift_registers();
+    for (int first = 0; first < CORES; first += 3)
+      same_port_round(first, first / 3 + 1, 1);
+    write_register(TIMEOUT, 32);
+    timeouts_allowed = 1;
+    for (int k = 0; k < 4; k++)
+      timeout_round(k);
+    write_register(TIMEOUT, 0);
+    timeouts_allowed = 0;
+    for (int k = 0; k < 4; k++)
+      cap_round(k);
+    held_results_round(0);
+    held_results_round(1);
+    for (int t = 0; t < 8; t++) begin
+      covered[t] = 0;
+      for (int s = 0; s < 16; s++)
+        for (int k = 0; k < 4; k++)
+          covered[t] += int'(slot_waited[t][s][k]);
+    end
+    $display("[%0d] backpressure: results waited in their slots for %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d of the 64 slot and core pairs of tiles 0 to 7",
+             edge_count, covered[0], covered[1], covered[2], covered[3], covered[4], covered[5], covered[6], covered[7]);
   endtask
 
   // Timeouts shorter than the accelerator, with late and stray responses
