@@ -1797,7 +1797,6 @@ module hdu_tb;
     int second_port [3];
     int target [3];
     int done [3];
-    logic [383:0] call;
     string name = $sformatf("next-port round %0d", round);
     for (int j = 0; j < 3; j++) begin
       core[j] = core_in_turn((2 * round + j) % CORES);
@@ -2033,6 +2032,67 @@ module hdu_tb;
     wait_cycles(4);
   endtask
 
+  // Late responses reach every core's -ETIMEDOUT while they wait in their slots for the writeback
+  task automatic late_while_held_round();
+    int target [CORES];
+    int waited = 0;
+    bit done = 0;
+    for (int c = 0; c < CORES; c++) begin
+      target[c] = issued_by_core[c] + 1;
+      cores.wb_policy[c] = 2;
+      cores.wb_release[c] = 0;
+      cores.script[c].push_back(port_call(c, c % PORTS));
+    end
+    while (!done && waited < 60) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < CORES; c++)
+        if (issued_by_core[c] < target[c])
+          done = 0;
+    end
+    wait_cycles(6);
+
+    // Three calls of each core time out behind its full writeback register
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 1;
+    for (int c = 0; c < CORES; c++) begin
+      target[c] = completed_by_core[c] + 4;
+      for (int n = 0; n < 3; n++)
+        cores.script[c].push_back(port_call(c, n));
+    end
+    wait_settled(10, 100);
+    wait_cycles(int'(timeout_value) + 8);
+
+    // Release the late responses, then the writebacks
+    for (int p = 0; p < PORTS; p++)
+      accelerators.hold[p] = 0;
+    waited = 0;
+    while (waited < 100 && live_tags > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    for (int c = 0; c < CORES; c++)
+      cores.wb_policy[c] = 0;
+    waited = 0;
+    done = 0;
+    while (!done && waited < 100) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < CORES; c++)
+        if (completed_by_core[c] < target[c])
+          done = 0;
+    end
+    for (int c = 0; c < CORES; c++)
+      if (completed_by_core[c] < target[c])
+        fail($sformatf("core %0d still waited for %0d -ETIMEDOUT 100 cycles after its writeback was released, expected none",
+                       c, target[c] - completed_by_core[c]));
+    $display("[%0d] backpressure: every core had three -ETIMEDOUT wait in their slots while their late responses came, %0d late so far",
+             edge_count, late_seen);
+  endtask
+
   // Queues at stopped ports, slot caps and results waiting in slots, all cores in turn
   task automatic test_queues();
     int covered [8];
@@ -2055,6 +2115,7 @@ module hdu_tb;
     timeouts_allowed = 1;
     for (int k = 0; k < 4; k++)
       timeout_round(k);
+    late_while_held_round();
     write_register(TIMEOUT, 0);
     timeouts_allowed = 0;
     for (int k = 0; k < 4; k++)
