@@ -142,6 +142,9 @@ module hdu_tb;
   task automatic finish_run();
     $display("[%0d] resets: %0d joint, %0d restarts of the divider checked, axil_phase changed twice in a row at %0d stops",
              edge_count, joint_resets, restarts_checked, joint_double_changes);
+    if (joint_phase_checks > 0)
+      $display("[%0d] resets: %0d joint resets with axil_aresetn last or together passed every clk_axi edge of edges 1 to 7",
+               edge_count, joint_phase_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -264,6 +267,9 @@ module hdu_tb;
   int joint_resets = 0;
   int restarts_checked = 0;
   int joint_double_changes = 0;
+  bit joint_phase_kept = 0;
+  bit joint_together = 0;
+  int joint_phase_checks = 0;
 
 
   // Previous samples for the valid/ready rules
@@ -785,6 +791,12 @@ module hdu_tb;
         divider_stopped = 0;
         joint_resets++;
 
+        // With axil_aresetn last or together, the divider keeps the phase that the bench knows up to edge 8
+        joint_phase_kept = phase_known && axi_low_run == 1;
+        joint_together = (rst_low_run == 1);
+        if (joint_phase_kept)
+          joint_phase_checks++;
+
         // The AXI4-Lite domain has taken its reset by the time the divider stops, whatever the start state
         if (axi_quiet_from > edge_count + 9)
           axi_quiet_from = edge_count + 9;
@@ -814,6 +826,10 @@ module hdu_tb;
 
     // Divider phase from axil_phase
     if (joint_reset) begin
+      if (joint_phase_kept && edge_count >= joint_start + 2 && edge_count <= joint_start + 8 &&
+          (edge_count - 1) % 2 == axi_parity && !phase_changed)
+        fail($sformatf("axil_phase held between clk edges %0d and %0d, so the divider did not pass edge %0d of a joint reset in which axil_aresetn fell %s, a clk_axi edge of its phase",
+                       edge_count - 1, edge_count, edge_count - 1 - joint_start, joint_together ? "together" : "last"));
       if (phase_changed && last_phase_change == edge_count - 1 && phase_known) begin
         if (joint_double_changes == 0)
           $display("[%0d] note: axil_phase changed at consecutive clk edges %0d and %0d as the joint reset stopped the divider",
