@@ -1818,6 +1818,57 @@ module hdu_tb;
     end
   endtask
 
+  // Routing entry from its field bits {valid, port[1:0], helper_id[13:0]}
+  function automatic logic [31:0] route_from_fields(logic [16:0] fields);
+    return {fields[16], 13'd0, fields[15:14], 2'b00, fields[13:0]};
+  endfunction
+
+  // Walking ones and zeros over the field bits of ROUTE0 to ROUTE15, in four rounds
+  // The entry written last in a round has every field bit set in a round of walking ones and every bit clear
+  // in a round of walking zeros, so a write that reaches another entry as well changes a bit that the read
+  // of that entry checks. Two rounds write upwards and two downwards.
+  task automatic route_rounds(string name);
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 1, 3);
+    for (int round = 0; round < 4; round++) begin
+      bit ones = (round % 2 == 0);
+      bit upwards = (round == 0 || round == 3);
+      string walk_name = ones ? "ones" : "zeros";
+      string order_name = upwards ? "upwards" : "downwards";
+      logic [16:0] fields [16];
+      int completed = calls_completed;
+      int waited = 0;
+
+      // Write the entries
+      for (int i = 0; i < 16; i++) begin
+        int k = upwards ? i : 15 - i;
+        logic [16:0] walk = 17'd1 << ((k + round) % 17);
+        if (i == 15)
+          fields[k] = ones ? '1 : '0;
+        else
+          fields[k] = ones ? walk : ~walk;
+        write_register(ROUTE0 + 12'(4 * k), route_from_fields(fields[k]));
+      end
+
+      // Read every entry back against the shadow
+      for (int k = 0; k < 16; k++) begin
+        logic [31:0] value;
+        read_register(ROUTE0 + 12'(4 * k), value);
+      end
+
+      // Call the helper of every entry from two tiles
+      for (int c = 0; c < CORES; c++)
+        cores.script[c].push_back(scripted_call({18'd0, fields[c % 16][13:0]}, 8'(240 + round)));
+      while (calls_completed < completed + CORES && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("[%0d] %s: route round %0d, walking %s written %s, 16 entries read back, %0d of 32 calls completed",
+               edge_count, name, round, walk_name, order_name, calls_completed - completed);
+    end
+    drain();
+  endtask
+
   // AXI4-Lite reset alone for 8 clk_axi cycles, with a read in the first cycle after it
   task automatic axi_reset_alone(string name);
     logic [31:0] value;
@@ -1898,6 +1949,7 @@ module hdu_tb;
       $display("[%0d] axireset: %0d calls used the entry written during rst_n", edge_count,
                helper_requests[int'(LATE_ROUTE_HELPER)]);
     drain();
+    route_rounds("axireset");
     check_counters();
   endtask
 
