@@ -226,6 +226,22 @@ module hdu_tb;
   int first_axi_after_reset = -1;
   logic [9:0] last_tag [CORES];
 
+  // Issue order at one port, judged while every calling core calls that port alone
+  int order_port = -1;
+  int run_core [8];
+  int run_length [8];
+  int run_longest [8];
+  int order_issues [CORES];
+
+  // Allocator pointers, followed from the grants while the tiles call several ports
+  bit grants_judged = 0;
+  int grant_tile [PORTS] = '{-1, -1, -1};
+  int pointer_tile [PORTS] = '{-1, -1, -1};
+  int core_granted_cycle [CORES];
+  int core_granted_port [CORES];
+  int grants_seen = 0;
+  int skips_seen = 0;
+
   // Reset history
   localparam int NEVER = 1 << 30;
   int rst_low_run = 0;
@@ -514,6 +530,130 @@ module hdu_tb;
     return 0;
   endfunction
 
+  // Weight of a core from the shadow of WEIGHT0 to WEIGHT3
+  function automatic int weight_of(int core);
+    return int'(weight_value[core / 8][4 * (core % 8) +: 4]);
+  endfunction
+
+  // Edge at which the oldest call of a core for port p that is not yet issued was accepted, or NEVER
+  // A core at its slot cap, or in a tile without a free slot, may not ask for the port and counts as idle,
+  // and so does a call that has timed out.
+  function automatic int waiting_since(int core, int p);
+    if (slots_counted[core] >= 12 || live_in_tile(core / 4) >= 14)
+      return NEVER;
+    foreach (unissued[core][i]) begin
+      int id = unissued[core][i];
+      if (!calls[id].timed_out && (calls[id].outcome_a == p || calls[id].outcome_b == p))
+        return calls[id].accepted;
+    end
+    return NEVER;
+  endfunction
+
+  // Weighted round-robin among the cores of a tile
+  // The call shown at edge s was issued at s-3. A call accepted at L can be picked by the tile from L+2,
+  // and the check leaves two more cycles of margin.
+  function automatic void judge_order(int core, int shown);
+    int tile = core / 4;
+    order_issues[core]++;
+    if (run_core[tile] == core) begin
+      run_length[tile]++;
+    end else begin
+      run_core[tile] = core;
+      run_length[tile] = 1;
+    end
+    if (run_length[tile] > run_longest[tile])
+      run_longest[tile] = run_length[tile];
+    if (run_length[tile] > weight_of(core) + 1)
+      for (int other = 4 * tile; other < 4 * tile + 4; other++) begin
+        int since = waiting_since(other, order_port);
+        if (other != core && since <= shown - 8) begin
+          fail($sformatf("tile %0d core %0d issued %0d calls in a row on port %0d with weight %0d, while core %0d had a call waiting since clk edge %0d",
+                         tile, core % 4, run_length[tile], order_port, weight_of(core), other % 4, since));
+          break;
+        end
+      end
+  endfunction
+
+  // Whether a tile asked for port p in a cycle: 2 surely, 1 perhaps, 0 not
+  // Only the oldest call of a core that is not yet issued is a candidate. Every call granted up to the
+  // cycle has reached its port by the time the grants of that cycle are judged, so a core whose call was
+  // granted in the cycle itself offered that call. The interface does not say from which cycle a younger
+  // call stands in for an older one that is being issued, so in that cycle it counts only as perhaps.
+  function automatic int asked_for(int tile, int p, int cycle);
+    int answer = 0;
+    if (live_in_tile(tile) >= 14)
+      return 1;
+    for (int c = 4 * tile; c < 4 * tile + 4; c++) begin
+      if (core_granted_cycle[c] == cycle) begin
+        if (core_granted_port[c] == p)
+          return 2;
+        continue;
+      end
+      foreach (unissued[c][i]) begin
+        int id = unissued[c][i];
+        if (calls[id].timed_out)
+          continue;
+        if ((calls[id].outcome_a == p || calls[id].outcome_b == p) && calls[id].accepted <= cycle - 1) begin
+          if (calls[id].accepted <= cycle - 2 && slots_counted[c] < 12 && core_granted_cycle[c] != cycle - 1)
+            return 2;
+          answer = 1;
+        end
+        break;
+      end
+    end
+    return answer;
+  endfunction
+
+  // Grants of one cycle against the round-robin pointers of Masbate-HDU specification, Allocator
+  // A port passes over a tile that asks for it only when another port granted that tile in the same cycle,
+  // and it then keeps its pointer on the first tile passed over.
+  function automatic void judge_grants(int cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      int granted = grant_tile[p];
+      int skipped = -1;
+      bit unsure = 0;
+      if (granted < 0)
+        continue;
+      grants_seen++;
+
+      // Learn the pointer from a grant that no other port can have disturbed
+      if (pointer_tile[p] < 0) begin
+        bit alone = 1;
+        for (int q = 0; q < PORTS; q++)
+          if (q != p && grant_tile[q] >= 0)
+            alone = 0;
+        if (alone)
+          pointer_tile[p] = (granted + 1) % 8;
+        continue;
+      end
+
+      for (int t = pointer_tile[p]; t != granted; t = (t + 1) % 8) begin
+        bit elsewhere = 0;
+        int asked = asked_for(t, p, cycle);
+        for (int q = 0; q < PORTS; q++)
+          if (q != p && grant_tile[q] == t)
+            elsewhere = 1;
+        if (asked == 2 && !elsewhere)
+          fail($sformatf("port %0d granted tile %0d in cycle %0d with its pointer on tile %0d, and passed over tile %0d, which asked for the port and had no other grant",
+                         p, granted, cycle, pointer_tile[p], t));
+        if (asked == 1)
+          unsure = 1;
+        if (asked == 2 && elsewhere && skipped < 0)
+          skipped = t;
+      end
+      if (unsure) begin
+        pointer_tile[p] = -1;
+      end else if (skipped >= 0) begin
+        pointer_tile[p] = skipped;
+        skips_seen++;
+      end else begin
+        pointer_tile[p] = (granted + 1) % 8;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      grant_tile[p] = -1;
+  endfunction
+
   // Accelerator request
   function automatic void check_request(int p, logic [343:0] request);
     logic [9:0] tag = request[343:334];
@@ -566,6 +706,13 @@ module hdu_tb;
         fail($sformatf("request latency %0d cycles for core %0d thread %0d, limit 6", latency, core, calls[id].thread));
     end else begin
       issued_expired++;
+    end
+    if (p == order_port)
+      judge_order(core, req_shown[p]);
+    if (grants_judged) begin
+      grant_tile[p] = core / 4;
+      core_granted_cycle[core] = req_shown[p] - 4;
+      core_granted_port[core] = p;
     end
   endfunction
 
@@ -1012,6 +1159,8 @@ module hdu_tb;
         fail($sformatf("acc_req_valid[%0d] high while the core domain is in reset", p));
       if (acc_req_valid[p] && acc_req_ready[p] && !core_in_reset && reset_seen)
         check_request(p, request);
+      if (p == PORTS - 1 && grants_judged)
+        judge_grants(edge_count - 4);
     end
 
     // Accelerator response ports
@@ -1704,6 +1853,101 @@ module hdu_tb;
     check_counters();
   endtask
 
+  // Weights of the four cores of a tile, core 0 in bits 3:0
+  logic [15:0] weight_sets [8] = '{16'h0103, 16'h4020, 16'h0511, 16'h0000, 16'h1032, 16'h1006, 16'h0250, 16'h2301};
+
+  // Every core of the given tiles calls port p alone, back to back, with the weights of set (tile + shift) mod 8
+  // Tile t then issues only on port p, so the tags at the port give the tile's issue order.
+  task automatic order_phase(string name, int p, logic [7:0] tiles, int shift, int cycles);
+    logic [15:0] tile_weights [8];
+    for (int t = 0; t < 8; t++)
+      tile_weights[t] = weight_sets[(t + shift) % 8];
+    for (int w = 0; w < 4; w++)
+      write_register(WEIGHT0 + 12'(4 * w), {tile_weights[2 * w + 1], tile_weights[2 * w]});
+    for (int q = 0; q < PORTS; q++)
+      accelerators_set(q, 100, 1, 3);
+    for (int t = 0; t < 8; t++)
+      if (tiles[t])
+        cores_call(4 * t, 4 * t + 3, 1 << p);
+    $display("[%0d] %s: tiles %08b call port %0d alone, weights %04h %04h %04h %04h %04h %04h %04h %04h", edge_count,
+             name, tiles, p, tile_weights[0], tile_weights[1], tile_weights[2], tile_weights[3], tile_weights[4],
+             tile_weights[5], tile_weights[6], tile_weights[7]);
+    wait_cycles(60);
+
+    // Judge the issue order and the grants from here on
+    for (int t = 0; t < 8; t++) begin
+      run_core[t] = -1;
+      run_length[t] = 0;
+      run_longest[t] = 0;
+    end
+    for (int c = 0; c < CORES; c++)
+      order_issues[c] = 0;
+    judge_grants_from_here();
+    order_port = p;
+    progress(name, cycles, 200);
+    order_port = -1;
+    grants_judged = 0;
+    $display("[%0d] %s: %0d grants of port %0d judged against its round-robin pointer", edge_count, name, grants_seen, p);
+
+    // Shares against the weights
+    // With three tiles or more on the port a tile issues at most once in three cycles, which is as often as one
+    // core can offer a call, so every core always has a call waiting. A window that cuts two rounds short
+    // moves a core's count by up to twice its weight + 1.
+    for (int t = 0; t < 8; t++) begin
+      int total = 0;
+      int rounds = 0;
+      if (!tiles[t] || $countones(tiles) < 3)
+        continue;
+      for (int k = 0; k < 4; k++) begin
+        total += order_issues[4 * t + k];
+        rounds += weight_of(4 * t + k) + 1;
+      end
+      $display("[%0d] %s: tile %0d weights %0d/%0d/%0d/%0d issued %0d, %0d, %0d, %0d, longest run %0d", edge_count, name, t,
+               weight_of(4 * t), weight_of(4 * t + 1), weight_of(4 * t + 2), weight_of(4 * t + 3), order_issues[4 * t],
+               order_issues[4 * t + 1], order_issues[4 * t + 2], order_issues[4 * t + 3], run_longest[t]);
+      for (int k = 0; k < 4; k++) begin
+        int expected = total * (weight_of(4 * t + k) + 1) / rounds;
+        int margin = 2 * (weight_of(4 * t + k) + 1) + 1;
+        if (order_issues[4 * t + k] < expected - margin || order_issues[4 * t + k] > expected + margin)
+          fail($sformatf("%s: tile %0d core %0d got %0d of %0d issues on port %0d with weights %0d/%0d/%0d/%0d, expected %0d +- %0d",
+                         name, t, k, order_issues[4 * t + k], total, p, weight_of(4 * t), weight_of(4 * t + 1),
+                         weight_of(4 * t + 2), weight_of(4 * t + 3), expected, margin));
+      end
+    end
+    drain();
+  endtask
+
+  // Start judging the grants, with every pointer still to be learned
+  function automatic void judge_grants_from_here();
+    for (int p = 0; p < PORTS; p++) begin
+      pointer_tile[p] = -1;
+      grant_tile[p] = -1;
+    end
+    for (int c = 0; c < CORES; c++)
+      core_granted_cycle[c] = -100;
+    grants_seen = 0;
+    skips_seen = 0;
+    grants_judged = 1;
+  endfunction
+
+  // Every core calls all three ports, with the allocator's grants judged
+  // One call on each port alone first gives the bench that port's pointer.
+  task automatic grants_phase(string name, int cycles);
+    for (int p = 0; p < PORTS; p++)
+      accelerators_set(p, 100, 1, 3);
+    judge_grants_from_here();
+    for (int p = 0; p < PORTS; p++)
+      call_once(4 * p + 1, helpers[p], 8'(200 + p));
+    $display("[%0d] %s: pointers on tiles %0d, %0d, %0d, every core now calls all three ports", edge_count, name,
+             pointer_tile[0], pointer_tile[1], pointer_tile[2]);
+    cores_call(0, CORES - 1, 3'b111);
+    progress(name, cycles, 200);
+    drain();
+    grants_judged = 0;
+    $display("[%0d] %s: %0d grants judged, %0d tiles passed over for another port's grant", edge_count, name,
+             grants_seen, skips_seen);
+  endtask
+
   // Assembly timeouts while the port starts accepting again
   task automatic test_credit();
     power_up();
@@ -1735,6 +1979,10 @@ module hdu_tb;
     if (window_requests * 2 < 900)
       fail($sformatf("port 0 takes only %0d calls per 1000 cycles after the stalls", window_requests * 2));
     drain();
+
+    // Issue order on port 0, every tile and then five
+    order_phase("credit order", 0, 8'hFF, 0, 400);
+    order_phase("credit order", 0, 8'h6D, 4, 250);
     check_counters();
   endtask
 
@@ -1765,6 +2013,10 @@ module hdu_tb;
              requests_port[0] - port_requests[0], requests_port[1] - port_requests[1], timeouts_seen);
     accelerators.ready_pct[2] = 100;
     drain();
+
+    // Issue order on port 2, every tile and then four
+    order_phase("stall order", 2, 8'hFF, 2, 400);
+    order_phase("stall order", 2, 8'h95, 6, 250);
     check_counters();
   endtask
 
@@ -1793,6 +2045,11 @@ module hdu_tb;
       fail($sformatf("tile 0 got only %0d of %0d port-0 calls", tile0_port0, port0));
     report_latency();
     drain();
+
+    // Issue order on port 1, every tile and then four
+    order_phase("starvation order", 1, 8'hFF, 1, 400);
+    order_phase("starvation order", 1, 8'h93, 5, 250);
+    grants_phase("starvation grants", 400);
     check_counters();
   endtask
 
