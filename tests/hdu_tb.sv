@@ -536,7 +536,7 @@ module hdu_tb;
   endfunction
 
   // Edge at which the oldest call of a core for port p that is not yet issued was accepted, or NEVER
-  // A core at its slot cap, or in a tile without a free slot, may not ask for the port and counts as idle,
+  // A core near its slot cap, or in a tile with few free slots, may not ask for the port and counts as idle,
   // and so does a call that has timed out.
   function automatic int waiting_since(int core, int p);
     if (slots_counted[core] >= 12 || live_in_tile(core / 4) >= 14)
@@ -604,7 +604,7 @@ module hdu_tb;
     return answer;
   endfunction
 
-  // Grants of one cycle against the round-robin pointers of Masbate-HDU specification, Allocator
+  // Grants of one cycle against the round-robin pointers (Masbate-HDU specification, section Allocator)
   // A port passes over a tile that asks for it only when another port granted that tile in the same cycle,
   // and it then keeps its pointer on the first tile passed over.
   function automatic void judge_grants(int cycle);
