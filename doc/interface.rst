@@ -378,6 +378,10 @@ Where requests meet on one resource, the outcome is as follows.
        and follow in the next free cycles. The order among them is free.
    * - A response and the timeout of its slot in the same cycle
      - The response wins: the thread gets the result.
+   * - Two or three responses with one tag accepted in the same cycle
+     - The one on the lowest-numbered response port is handled as the
+       response to that tag; the others are strays and are counted in
+       ``COUNT_STRAY``.
    * - A timeout in call assembly and a grant in the same cycle
      - The grant wins: the call is issued. An expiring call first withdraws
        its request, and completes with -ETIMEDOUT one cycle later only if no
