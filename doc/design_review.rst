@@ -270,6 +270,22 @@ describe the design with every fix in place.
        pin order, outline, placement and clock tree, routing with no open
        or short, DRC and LVS.
 
+   * - 22
+     - The documents left two outcomes open that the design fixes: which of
+       two responses with one tag accepted in the same cycle is taken, and
+       which ``TIMEOUT`` a call uses when the register changes while it is
+       in flight (the specification also gave the reset value for calls in
+       flight at ``axil_aresetn``). The event counters' delay from the ports
+       was not given, so the testbench used a bound of its own.
+     - low
+     - The interface gives both outcomes (the lowest-numbered port's
+       response is taken and the others are strays; each call keeps the
+       ``TIMEOUT`` of its last beat), and the specification's section Event
+       counters gives the delays (A+5 for responses, E+3 for a -ETIMEDOUT).
+     - Testbench ``vectors``, ``timeout`` and the exact-edge clears of
+       revision 2 (R89, R91); the same-cycle duplicate has no test yet
+       (mutant 16 of the tile's draw at seed 5).
+
 The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
 ``credit``, ``timeout``, ``stall``, ``axireset``, ``corereset``, ``resets``,
 ``starvation``, ``directed`` and ``workload``, described in the testbench's
