@@ -884,3 +884,73 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r72_eco_revision2.rst``
+   * - R87
+     - tile, top, top (ECO)
+     - mutants with ``--seed`` 2, 3 and 4 on release 1.2's bench, 27 survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r87_mutant_draws.rst``
+   * - R88
+     - tile
+     - release run (``--release``) with the testbench of ``184f77e``, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r87_mutant_draws.rst``
+   * - R89
+     - tile, top (ECO)
+     - mutants with ``--seed`` 2, 3 and 4 on the final bench, every draw passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r87_mutant_draws.rst``
+   * - R90
+     - tile, top (ECO)
+     - mutants with ``--seed`` 5 on the final bench, 29 of 30 and 19 of 20 each
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r87_mutant_draws.rst``
+   * - R91
+     - top (ECO)
+     - release run (``--release``) with the testbench of ``184f77e``, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r87_mutant_draws.rst``
+   * - R92
+     - top
+     - release run (``--release``) with the testbench of ``184f77e``, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r87_mutant_draws.rst``
+   * - R93
+     - top
+     - mutants with ``--seed`` 2 and 3 on the final bench, both pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r87_mutant_draws.rst``
