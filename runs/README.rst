@@ -954,3 +954,13 @@ this file give the cause and fix of each.
      - \-
      - \-
      - ``r87_mutant_draws.rst``
+   * - R94
+     - tile, top, top (ECO)
+     - ``make signoff`` from a clean checkout at ``9660bd7``, release 1.2.1: SIGNOFF PASS on all three and every own check, in 2 hours 12 minutes
+     - +26.2, +5.6, +5.6
+     - 0
+     - +2.4, +9.6, +9.6 (FF)
+     - \-
+     - 0
+     - 7,224; 91,186; 91,186
+     - ``r87_mutant_draws.rst``

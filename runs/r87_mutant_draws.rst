@@ -1,4 +1,4 @@
-R87 to R93: other mutant draws and the clear at its edge, release 1.2.1
+R87 to R94: other mutant draws, the clear at its edge and release 1.2.1
 =======================================================================
 
 The sign-off command's configured draw of mutants passes on both
@@ -441,10 +441,122 @@ while R88 and R91 ran side by side with two mutants runs and bench builds
 sign-off command's own, at 8.6 GB. A tile's sign-off run beside one of a
 top therefore fits in the 47 GB, where two of a top did not (R84).
 
+Clean make signoff (R94)
+------------------------
+
+R94 is ``make signoff`` in a fresh clone of commit ``9660bd7``, the
+release commit, with its own build folder (a link to a folder under
+``/var/cache``) and nothing else running on the machine. ``/usr/bin/time
+-v`` timed the whole invocation, and a sampler recorded the machine's used
+memory (``free -m``) and its five largest processes every 10 s. The start
+and end of each sign-off run are taken from the end time of its
+``report.json`` and the longest check time that the run reports.
+
+.. list-table:: R94, one invocation of ``make signoff`` at ``9660bd7``
+   :header-rows: 1
+
+   * - Step
+     - Time (wall)
+     - Result
+     - Peak memory in use on the machine
+     - Largest process
+   * - three layouts, revision 2's sources and synthesis
+     - 21:45 to 21:54, 9 minutes
+     - each ``final.gds``, ``final.def`` and ``final.v`` of ``hdu_tile``,
+       ``hdu_top`` and ``hdu_top_eco`` byte for byte that of the main
+       build, whose release runs are R88, R91 and R92
+     - 4.0 GB
+     - 3.3 GB (layout)
+   * - ``signoff run signoff/hdu_tile.toml``
+     - 17 minutes (1,024 s)
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, macros, antenna,
+       rebuilt, levels, faults
+     - 18.6 GB
+     - 4.8 GB (timing)
+   * - ``signoff run signoff/hdu_top.toml``
+     - 50 minutes (3,001 s); the constraint checks (exceptions,
+       clocks, constrained, sdc) end at 2,994 to 3,001 s and ran alone
+       for the last 30 minutes, after drc ended at 1,215 s
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 26.3 GB
+     - 10.7 GB (the sign-off command)
+   * - ``signoff run signoff/hdu_top_eco.toml``
+     - 54 minutes (3,257 s); the constraint checks ran alone for the
+       last 31 minutes, after drc ended at 1,398 s
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults
+     - 28.9 GB
+     - 12.4 GB (the sign-off command)
+   * - ``make own-checks-eco``
+     - 2 minutes
+     - PASS own checks: own-flat-timing own-clock-tree own-vt-mix own-ir
+       own-ir-flat own-reset own-scan
+     - 2.3 GB
+     - 1.6 GB
+   * - whole invocation
+     - 2 hours 12 minutes (21:45:19 to 23:57:20), exit 0
+     - every verdict PASS
+     - 28.9 GB
+     - 12.7 GB (``/usr/bin/time``, maximum resident set)
+
+The machine used 0.8 GB before the run. The peaks of a tile's run and a
+top's run add up to 47.5 GB, the machine's whole memory, though they need
+not coincide: R88 and R91 side by side peaked at 35.0 GB in use. The
+sequential form of ``make signoff`` kept to 28.9 GB.
+
+Every figure and every item text of the three reports equals that of the
+release runs R88, R91 and R92 but for the folder names in the markers'
+paths, the RTL simulation time, and the tile's mutant figure: 30 of 30
+(100%) in the whole run, which counts the extra run ``timeoutwrap``,
+against 29 of 30 at a release. Each of the 43 figures that
+``runs/signoff.csv`` records for the three configurations (R64, R67, R79)
+is R94's to the digits recorded. The own checks give release 1.2's figures
+(R80):
+
+.. list-table:: Own checks on the ECO'd top, R94 against R80
+   :header-rows: 1
+
+   * - Check
+     - R80 (release 1.2)
+     - R94
+   * - Flat setup, func, SS
+     - +14.0 ps
+     - +14.0 ps
+   * - Flat hold, func, FF (SS)
+     - +2.0 ps (+25.8 ps)
+     - +2.0 ps (+25.8 ps)
+   * - Flat hold, shift, FF
+     - +2.1 ps
+     - +2.1 ps
+   * - Insertion delay at SS, clk and clk_axi
+     - 513.0 ps, 490.3 ps
+     - 513.0 ps, 490.3 ps
+   * - Skew at SS, block and in a tile
+     - 50.1 ps, 22.7 ps
+     - 50.1 ps, 22.7 ps
+   * - SLVT share, tile and top
+     - 4.75%, 12.27%
+     - 4.75%, 12.27%
+   * - IR sum check, worst placement
+     - u_tile0 VDD 1.61%
+     - u_tile0 VDD 1.61% (11.25 mV)
+   * - IR flat analysis, worst placement
+     - u_tile3 VDD 1.13%
+     - u_tile3 VDD 1.13% (7.88 mV)
+   * - Reset and scan shift
+     - pass, 40 chains
+     - pass, 40 chains of 55,471 flops
+   * - Virus power of the block (the top's run)
+     - 136.92 mW
+     - 136.92 mW
+
+At 2 hours 12 minutes ``make signoff`` took less than the three hours
+planned, so nothing was run beside it to shorten it. The constraint
+checks of the two tops ran alone for 61 of its 132 minutes; when they
+started is not in the reports.
+
 Not done
 --------
 
-``make signoff`` from a clean checkout at the release commit has not been
-run yet; it takes about three hours and is left to a session of its own,
-with nothing heavy beside it. The mutant draw of seed 4 was not repeated on
-``hdu_top`` with the final bench.
+The mutant draw of seed 4 was not repeated on ``hdu_top`` with the final
+bench.
