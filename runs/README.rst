@@ -964,3 +964,13 @@ this file give the cause and fix of each.
      - 0
      - 7,224; 91,186; 91,186
      - ``r87_mutant_draws.rst``
+   * - R95
+     - top
+     - mutants with ``--seed`` 4 on the final bench, 30 of 30 and 19 of 20, passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r87_mutant_draws.rst``

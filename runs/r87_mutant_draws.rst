@@ -70,8 +70,8 @@ at a release, is in brackets.
    * - ``hdu_top``, 4
      - 28
      - 18
-     - not run
-     - 
+     - 30 (R95)
+     - 19 (R95)
 
 The tile's mutants that only ``timeoutwrap`` catches are timeout enables
 stuck on (seed 2, 96; seed 3, 100 and 106; seed 4, 11), which show only
@@ -307,6 +307,14 @@ Runs
      - 27 of 30 and 20 of 20 (seed 2), 29 of 30 and 20 of 20 (seed 3); the
        survivors are the allocator mutant and those that change nothing at
        the ports
+   * - R95
+     - Mutants, seed 4, on ``hdu_top`` with the final bench (at
+       ``e1ee3bf``, whose bench is that of ``184f77e``), beside a landing
+       trial of ``make ci``
+     - 30 of 30 and 19 of 20; the survivor, control mutant 98, is the one
+       of ``hdu_top_eco`` at seed 4 (tile 5's ``gate_override_q`` inverted
+       in its issue gate's enable), and its port traces equal the design's
+       in all twelve runs
 
 The allocator's mutant
 ----------------------
@@ -360,6 +368,9 @@ the final bench:
      - equal
      - as above
    * - ``hdu_top_eco`` seed 4, 98 (issue gate enable, tile 5)
+     - equal
+     - as above
+   * - ``hdu_top`` seed 4, 98 (the same mutant, R95)
      - equal
      - as above
 
@@ -554,9 +565,3 @@ At 2 hours 12 minutes ``make signoff`` took less than the three hours
 planned, so nothing was run beside it to shorten it. The constraint
 checks of the two tops ran alone for 61 of its 132 minutes; when they
 started is not in the reports.
-
-Not done
---------
-
-The mutant draw of seed 4 was not repeated on ``hdu_top`` with the final
-bench.
