@@ -974,3 +974,33 @@ this file give the cause and fix of each.
      - \-
      - \-
      - ``r87_mutant_draws.rst``
+   * - R96
+     - tile
+     - release run (``--release``) with the pending row of the allocator miss, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r87_mutant_draws.rst``
+   * - R97
+     - top (ECO)
+     - release run (``--release``) with the pending row of the allocator miss, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r87_mutant_draws.rst``
+   * - R98
+     - top
+     - release run (``--release``) with the pending row of the allocator miss, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r87_mutant_draws.rst``

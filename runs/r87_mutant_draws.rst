@@ -565,3 +565,35 @@ At 2 hours 12 minutes ``make signoff`` took less than the three hours
 planned, so nothing was run beside it to shorten it. The constraint
 checks of the two tops ran alone for 61 of its 132 minutes; when they
 started is not in the reports.
+
+The allocator's miss in signoff/pending
+---------------------------------------
+
+The issue of this release puts a target that three well-founded attempts
+miss into ``signoff/pending`` with its best figure and cause. The
+allocator's mutant 1 of seed 2 is such a target: it is neither caught nor
+shown to change nothing at the ports, after the three kinds of tests above.
+Its row has the project's own key, ``tests:mutant_draws:seed2_allocator_1``,
+which names no configuration and no check, so it opens nothing in a
+sign-off run; the draws pass their bar with the mutant alive (27 of 30 at
+seed 2 on both tops). The release runs were made again with the row in
+place, at ``c4127b9``, whose testbench, design and flow are those of
+``9660bd7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - R96
+     - ``signoff run --release`` of ``hdu_tile``
+     - SIGNOFF PASS, 28 passed, nothing open (20 minutes)
+   * - R97
+     - ``signoff run --release`` of ``hdu_top_eco``, beside R96 and then a
+       landing trial of ``make ci``
+     - SIGNOFF PASS, 31 passed, nothing open (62 minutes)
+   * - R98
+     - ``signoff run --release`` of ``hdu_top``, beside the landing trial
+     - SIGNOFF PASS, 30 passed, nothing open (52 minutes)
+
