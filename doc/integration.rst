@@ -268,10 +268,9 @@ start state in which every register holds 0 or 1.
 While a domain is in reset its ports accept nothing. Count the ``clk`` edge
 at which ``rst_n`` is first sampled low as edge 0. Every core-domain port is
 quiet after edge 3, and a transfer at edges 1 to 3 may complete or be lost.
-Counted in the same way from the release, ``acc_rsp_ready`` can rise after
-edge 2 and ``core_req_ready`` after edge 3 at the earliest, and
-``core_req_ready`` only while ``CONTROL.enable`` is set. For
-``axil_aresetn``, counted from the ``clk`` edge at which its synchronizer
+Counted in the same way from the release, ``acc_rsp_ready`` is high after
+edge 2, and ``core_req_ready`` after edge 3 while ``CONTROL.enable`` is set.
+For ``axil_aresetn``, counted from the ``clk`` edge at which its synchronizer
 first samples it low, every AXI4-Lite port is quiet after the first
 ``clk_axi`` edge after edge 2 (edge 3 or 4), and the domain's registers take
 their reset at the next ``clk_axi`` edge.

@@ -113,11 +113,11 @@ more in each tile. Count the ``clk`` edge at which ``rst_n`` is first sampled
 low as edge 0: the top's core-domain logic is in reset from edge 2 and the
 tiles from edge 3, and every core-domain port is quiet after edge 3. A
 transfer at edges 1 to 3 either completes normally or is lost with the reset,
-and which one is free. Release follows the same count: after ``rst_n`` is
-first sampled high at edge 0, ``acc_rsp_ready`` can be high after edge 2 and
-``core_req_ready`` after edge 3 at the earliest (``core_req_ready`` only when
-``CONTROL.enable`` is set). A response taken at edge 3 cannot belong to a call
-from after the reset, so the block counts it as a stray.
+and which one is free. Release follows the same count. After ``rst_n`` is
+first sampled high at edge 0, ``acc_rsp_ready`` is high after edge 2, and
+``core_req_ready`` after edge 3 while ``CONTROL.enable`` is set. A response
+taken at edge 3 cannot belong to a call from after the reset, so the block
+counts it as a stray.
 
 ``axil_aresetn`` is sampled by a two-register synchronizer in ``clk``, and
 the divider passes it on to the AXI4-Lite domain at a ``clk_axi`` edge. Count
@@ -149,7 +149,8 @@ After ``axil_aresetn`` alone, ``CONTROL.enable`` is 0, so every
 ``core_req_ready`` is low until software has written the routing table and
 set ``enable`` again. A call whose beats had started is held at its next beat
 until then. Calls already assembled, issued or held in the call table go on
-and complete normally.
+and complete normally. Every call accepted before the reset keeps the
+``TIMEOUT`` written before it.
 
 The packet cores and the three accelerators must be reset with ``rst_n``
 (integration notes). A core restarts at beat 0 and abandons every call that
@@ -209,7 +210,8 @@ A call is *malformed* if its reserved field is not zero or its ``helper_id``
 is 2^14 or more. It completes with -EINVAL. A well-formed call whose
 ``helper_id`` matches no valid routing-table entry, or matches an entry whose
 port field is 3, completes with -ENOSYS. Neither kind reaches an accelerator
-or takes a call-table slot. The lookup uses the tile's copy of the table as
+or takes a call-table slot. Neither kind times out, however long it waits for
+its writeback register. The lookup uses the tile's copy of the table as
 it stands in the cycle in which beat 0 is accepted.
 
 A core port holds at most two calls that are not yet issued. While one of its
@@ -377,7 +379,8 @@ Where requests meet on one resource, the outcome is as follows.
      - One goes to the writeback register, the other two wait in their slots
        and follow in the next free cycles. The order among them is free.
    * - A response and the timeout of its slot in the same cycle
-     - The response wins: the thread gets the result.
+     - The response wins: the thread gets the result. Section Timeout gives
+       the edges at which a response is on time or late.
    * - Two or three responses with one tag accepted in the same cycle
      - The one on the lowest-numbered response port is handled as the
        response to that tag; the others are strays and are counted in
@@ -387,8 +390,9 @@ Where requests meet on one resource, the outcome is as follows.
        its request, and completes with -ETIMEDOUT one cycle later only if no
        grant has taken it. Every grant issues a call.
    * - A routing-table write and a lookup in the same cycle
-     - The lookup sees the old entry. Every call whose beat 0 is accepted
-       after ``axil_bvalid`` has risen for the write sees the new entry.
+     - A call whose beat 0 is accepted at edge W + 1 or earlier (W the
+       write's acceptance edge) sees the old entry, and one accepted from
+       W + 2 on sees the new one.
    * - An AXI4-Lite read and write of one register accepted together
      - The read returns the value before the write.
    * - A read and a clearing write of one event counter accepted together
@@ -401,9 +405,12 @@ Timeout
 -------
 
 A call times out when ``TIMEOUT`` ``clk`` cycles have passed since its last
-beat was accepted and no response has reached it. Timeouts run both before
-issue (in call assembly) and after (in the call table). A call that times out
-completes with -ETIMEDOUT. It never completes before ``TIMEOUT`` cycles after
+beat was accepted and no response has reached it. A call whose last beat is
+accepted at ``clk`` edge L expires at edge L + ``TIMEOUT``. A response
+accepted at edge L + ``TIMEOUT`` - 1 or earlier is on time, and one accepted
+from L + ``TIMEOUT`` on is late. Timeouts run both before issue (in call
+assembly) and after (in the call table). A call that times out completes
+with -ETIMEDOUT. It never completes before ``TIMEOUT`` cycles after
 its last beat, and it completes within ``TIMEOUT`` + 8 cycles when its
 core's writeback is ready. A ``TIMEOUT`` of 0 turns timeouts off.
 
@@ -415,7 +422,11 @@ last beat is accepted after ``axil_bvalid`` of the write has been seen high
 takes the new one.
 
 A slot that timed out after issue stays out of use until its late response
-arrives or ``rst_n``. ``HELD`` counts such slots.
+arrives or ``rst_n``. ``HELD`` counts such slots. A read of ``HELD``
+accepted at edge R counts the slots held after ``clk`` edge R - 4. A slot is
+held from edge L + ``TIMEOUT`` + 1 (L + ``TIMEOUT`` + 2 for a call issued in
+its expiry cycle) until its late response, accepted at edge A, frees it at
+edge A + 2.
 
 AXI4-Lite register file
 -----------------------
@@ -461,8 +472,9 @@ The AXI4-Lite port has 12-bit addresses and 32-bit data, with no ``PROT``
 signals. A write needs ``axil_awvalid`` and ``axil_wvalid`` together; both are
 accepted in one cycle, and the ready signals are registered, so they rise
 at the earliest one ``clk_axi`` cycle after the valid signals. ``axil_bvalid``
-rises two ``clk_axi`` cycles after the write is accepted. Addresses are
-decoded on all 12 bits, so an unaligned address answers SLVERR. One write
+rises at the next ``clk_axi`` edge after the write is accepted, so it is first
+sampled high two ``clk_axi`` edges after it. Addresses are decoded on all 12
+bits, so an unaligned address answers SLVERR. One write
 and one read can be outstanding. ``axil_wstrb`` selects bytes. An address that is not in the map reads 0 and
 answers SLVERR (``2'b10``); writes to it change nothing and answer SLVERR.
 Other accesses answer OKAY. Writes to read-only registers change nothing and
@@ -486,7 +498,9 @@ answer OKAY.
      - RW
      - 0
      - bit 0 ``enable``: cores may issue calls; bit 1 ``gate_override``:
-       every clock gate held open
+       every clock gate held open. ``core_req_ready`` follows a write of
+       ``enable`` from ``clk`` edge W + 2, W being the write's acceptance
+       edge.
    * - ``0x008``
      - ``TIMEOUT``
      - RW
@@ -529,7 +543,8 @@ The event counters and ``HELD`` belong to the core domain and are cleared by
 ``rst_n``; the other registers belong to the AXI4-Lite domain. Where two
 valid routing entries hold one ``helper_id``, the lower-numbered one is used.
 RO, WC marks a counter that software reads and that a write clears. ``ID`` and ``HELD`` stay
-read-only: a write to them changes nothing and answers OKAY.
+read-only: a write to them changes nothing and answers OKAY. Bits outside the
+fields read 0, and writes to them are ignored.
 
 Clearing the event counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,9 +558,7 @@ Call the ``clk_axi`` edge at which the write is accepted (``axil_awvalid``,
 ``axil_awready``, ``axil_wvalid`` and ``axil_wready`` all high) edge W; it is
 also a ``clk`` edge. The counter clears at ``clk`` edge W and at no other
 edge. The events that the counter adds at edge W are kept: after edge W it
-holds exactly those, and it counts on from there. ``axil_bvalid`` for the
-write goes high at the next ``clk_axi`` edge after W, two ``clk`` cycles
-later, so you first sample it high at the ``clk_axi`` edge after that.
+holds exactly those, and it counts on from there.
 
 A read returns the counter's value before the ``clk_axi`` edge at which the
 read is accepted, as every read does. So a read accepted at edge W returns
@@ -561,7 +574,8 @@ at the ports: a late or stray response accepted at edge A is added at edge
 A+5, and a -ETIMEDOUT that ``core_wb_valid`` shows from edge E on (the edge
 at which it was loaded) at edge E+3. With its core's writeback register free,
 a call whose last beat was accepted at edge L is loaded with -ETIMEDOUT at
-edge L + ``TIMEOUT`` + 2 and counted at L + ``TIMEOUT`` + 5 (*Masbate-HDU
+edge L + ``TIMEOUT`` + 2 (L + ``TIMEOUT`` + 3 for a call that a grant issued
+in its expiry cycle) and counted three edges later (*Masbate-HDU
 specification*, section Event counters). So a clear at edge W keeps a stray
 or late response accepted at W-5 and a -ETIMEDOUT loaded at W-3, and takes
 out those accepted or loaded one edge earlier.

@@ -239,9 +239,10 @@ A call whose last beat is accepted at edge L expires at edge L + ``TIMEOUT``
 (*Masbate-HDU interface*, section Timeout). Whether it is still in call
 assembly or already in a slot of the call table, its -ETIMEDOUT is loaded
 into a free writeback register two edges later, at edge L + ``TIMEOUT`` + 2,
-and so is counted at edge L + ``TIMEOUT`` + 5. A writeback register that is
-busy or not ready delays the load, and the count with it, by the cycles that
-it waits.
+and so is counted at edge L + ``TIMEOUT`` + 5. A call that a grant issues in
+the cycle in which it expires is loaded one edge later, at L + ``TIMEOUT`` + 3,
+and counted at L + ``TIMEOUT`` + 6. A writeback register that is busy or not
+ready delays the load, and the count with it, by the cycles that it waits.
 
 These figures were read from the RTL and checked in simulation with a probe
 at the top's ports and counters: in the ``credit`` run each of 3,995
@@ -359,9 +360,9 @@ for it. Each assembled call has its own timeout. A call in assembly whose
 timeout expires in cycle t therefore drops its request in cycle t. A grant
 registered at the end of cycle t-1 can still pick it in cycle t, and the
 call is then issued. It keeps its expired counter and times out in the call
-table at once, and its slot waits for the late response. Only if no grant
-took it does the call complete with -ETIMEDOUT from call assembly, in cycle
-t+1.
+table in the next cycle, and its slot waits for the late response. Only if
+no grant took it does the call complete with -ETIMEDOUT from call assembly,
+in cycle t+1.
 
 Allocator
 ---------
@@ -873,8 +874,9 @@ below 35% of the cells. The routed tile has 3.4% SLVT cells and the top
 Throughput and sizing
 ---------------------
 
-The three accelerator ports must each take a call in at least 95% of cycles
-over the sustained workload, which is 2,850 calls per 1,000 cycles in all.
+The three accelerator ports must each take a call in at least 95% of cycles,
+averaged over at least 100,000 cycles of the sustained workload after
+warm-up. That is 2,850 calls per 1,000 cycles in all.
 A slot is held from issue to the writeback register, which is the
 accelerator latency plus five cycles (three from issue to the port, two from
 the response to the writeback register). At three calls a cycle over eight
@@ -907,8 +909,9 @@ counterexample becomes a directed case. The planned runs are:
 
 * the sustained workload, a uniform helper mix over the three ports with a
   30-cycle average accelerator latency, which prints
-  ``FIGURE dispatch_per_kcycle N`` for the calls accepted per 1,000 cycles
-  once warmed up,
+  ``FIGURE dispatch_per_kcycle N`` for the calls that the three ports
+  accept per 1,000 cycles, from their total over 2,000 cycles once warmed
+  up,
 * the power-virus run, in which all 32 cores issue calls back to back with
   random arguments, all accelerator ports accept and return in each cycle
   and ``CONTROL.gate_override`` is set, and which gives the activity for
