@@ -55,7 +55,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 [power]
+# Average over the virus traffic alone, without the power-up, register writes and drain around it
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # The long timeout run: a call held in flight for 2^16 + 512 cycles with
 # timeouts off. Too long for the gate-level runs, so it counts for coverage

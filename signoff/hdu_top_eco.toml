@@ -64,7 +64,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 [power]
+# Average over the virus traffic alone, without the power-up, register writes and drain around it
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # The divider samples the AXI4-Lite reset in clk, since clk_axi is stopped while both domains are in reset
 [[crossing]]

@@ -1798,12 +1798,14 @@ module hdu_tb;
       accelerators_set(p, 100, 1, 2);
     cores_call(0, CORES - 1, 3'b111);
     $display("[%0d] virus: 32 cores back to back, accelerators answer in 1..2 cycles, clock gates open", edge_count);
+    $display("FIGURE virus_start_ns %0.3f", $realtime);
     progress("virus", 300);
     window_requests = 0;
     count_window = 1;
     progress("virus", 1500);
     count_window = 0;
     $display("[%0d] virus: %0d calls per 1000 cycles", edge_count, window_requests * 1000 / 1500);
+    $display("FIGURE virus_end_ns %0.3f", $realtime);
     drain();
     check_counters();
   endtask
