@@ -1,15 +1,20 @@
 --- a/rtl/hdu_clock_divider.sv
 +++ b/rtl/hdu_clock_divider.sv
-@@ -6,7 +6,8 @@
+@@ -6,11 +6,12 @@
    input  logic axil_reset_seen_n,
    output logic clk_axi,
    output logic axil_phase,
 -  output logic axil_reset_n
 +  output logic axil_reset_n,
-+  output logic axil_edge
++  output logic axil_edge,
++  output logic axil_release
  );
  
    logic hold;
+-  logic axil_release;
+   logic [3:0] held_recently;
+   logic [3:0] axil_quiet;
+   logic toggle;
 @@ -46,6 +47,9 @@
  
    assign gate_enable = toggle && !hold;
@@ -89,27 +94,41 @@
      read_value = '0;
 --- a/rtl/hdu_top.sv
 +++ b/rtl/hdu_top.sv
-@@ -96,6 +96,9 @@
+@@ -96,6 +96,10 @@
    logic [31:0] count_late;
    logic [31:0] count_stray;
    logic [31:0] held;
 +  logic axil_edge;
++  logic axil_release;
 +  logic [2:0] count_clear;
 +  logic [2:0] counter_clear;
  
    // Resets and divided clock
    hdu_reset_control u_reset_control (
-@@ -113,7 +116,8 @@
+@@ -113,13 +117,19 @@
      .axil_reset_seen_n(axil_reset_seen_n),
      .clk_axi(clk_axi),
      .axil_phase(axil_phase),
 -    .axil_reset_n(axil_reset_n)
 +    .axil_reset_n(axil_reset_n),
-+    .axil_edge(axil_edge)
++    .axil_edge(axil_edge),
++    .axil_release(axil_release)
    );
  
    assign table_reset = !axil_reset_n;
-@@ -157,9 +161,13 @@
+ 
+-  // Hold the tiles' enable low while the AXI4-Lite domain is in reset, whose registers see no edge while the divider is stopped
+-  assign tile_enable = config_enable && axil_reset_n;
++  // Hold the tiles' enable low while the AXI4-Lite domain is in reset, whose registers see no edge
++  // while the divider is stopped, and from the clk edge at which the divider decides to reset it,
++  // one or two clk edges before axil_reset_n falls. A tile then accepts no beat 0 after the edge
++  // that follows that fall, so every accepted call looks up its tile's copy of the routing table
++  // before the copy is cleared, two clk edges after the fall.
++  assign tile_enable = config_enable && axil_reset_n && axil_release;
+ 
+   // Bring the gate override into clk
+   always_ff @(posedge clk) begin
+@@ -157,9 +167,13 @@
      .config_weights(config_weights),
      .table_write(table_write),
      .table_index(table_index),
@@ -124,7 +143,7 @@
    // Event counters
    hdu_event_counters u_event_counters (
      .clk(clk),
-@@ -168,6 +176,7 @@
+@@ -168,6 +182,7 @@
      .event_late(event_late),
      .event_stray(event_stray),
      .held_slots(held_slots),

@@ -1,4 +1,4 @@
-# Revision 2 of the top: event counter clear and ID
+# Revision 2 of the top: event counter clear, ID and the tiles' enable
 
 # The edit is written against release 1.1's routed top. Registers are found by name, and the two
 # gates of the read multiplexer that carry the ID constant by name and structure, which the edit
@@ -90,6 +90,19 @@ eco_cell eco_id_bit0_tie TIELOx1_ASAP7_75t_R [list L [eco_net eco_id_bit0_low]]
 eco_reconnect _33790_ D [eco_net eco_id_bit0_low]
 eco_cell eco_id_bit1 OR2x2_ASAP7_75t_R [list A [eco_pin_net _33814_ A1] B $id_decode Y [eco_net eco_id_bit1]]
 eco_reconnect _33814_ A1 [eco_net eco_id_bit1]
+
+# Close the tiles' call ports once the divider has decided to reset the AXI4-Lite domain
+# The enable's AND takes axil_reset_n on its B pin, and a NOR of the QN outputs of axil_reset_n and
+# axil_release gives it axil_reset_n && axil_release instead.
+eco_expect _32196_ AND2x2_ASAP7_75t_L Y _12054_
+eco_expect _32196_ AND2x2_ASAP7_75t_L A _12053_
+eco_expect _32196_ AND2x2_ASAP7_75t_L B net17487
+eco_expect _32195_ INVx2_ASAP7_75t_R Y _12053_
+eco_expect _32195_ INVx2_ASAP7_75t_R A [[register_qn {u_register_file.config_enable$_DFFE_PP_}] getName]
+set axil_release_n [register_qn {u_clock_divider.axil_release$_DFF_P_}]
+eco_cell eco_tile_enable_release NOR2x2_ASAP7_75t_R \
+  [list A $axil_reset B $axil_release_n Y [eco_net eco_tile_enable_release]]
+eco_reconnect _32196_ B [eco_net eco_tile_enable_release]
 
 # Buffer each clear across its counter's 43 loads, once the new cells are placed
 foreach counter {timeout late stray} {
