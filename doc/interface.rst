@@ -145,12 +145,15 @@ start state. When the first of the two resets is released, count the
 edge at which it is first sampled high as edge 0: the divider restarts, and
 edge 4 is the first ``clk_axi`` edge.
 
-After ``axil_aresetn`` alone, ``CONTROL.enable`` is 0, so every
-``core_req_ready`` is low until software has written the routing table and
-set ``enable`` again. A call whose beats had started is held at its next beat
-until then. Calls already assembled, issued or held in the call table go on
-and complete normally. Every call accepted before the reset keeps the
-``TIMEOUT`` written before it.
+During ``axil_aresetn`` alone, every ``core_req_ready`` is low after edge 4 of
+the count for ``axil_aresetn`` above. The tiles' copies of the routing table
+are cleared with the domain's registers (edge 5 or 6), so every call accepted
+before has looked up the table as it stood. After the reset,
+``CONTROL.enable`` is 0, so every ``core_req_ready`` is low until software has
+written the routing table and set ``enable`` again. A call whose beats had
+started is held at its next beat until then. Calls already assembled, issued
+or held in the call table go on and complete normally. Every call accepted
+before the reset keeps the ``TIMEOUT`` written before it.
 
 The packet cores and the three accelerators must be reset with ``rst_n``
 (integration notes). A core restarts at beat 0 and abandons every call that

@@ -915,7 +915,8 @@ counterexample becomes a directed case. The planned runs are:
 * the power-virus run, in which all 32 cores issue calls back to back with
   random arguments, all accelerator ports accept and return in each cycle
   and ``CONTROL.gate_override`` is set, and which gives the activity for
-  power and IR analysis,
+  power and IR analysis over its traffic alone (from
+  ``FIGURE virus_start_ns`` to ``FIGURE virus_end_ns``),
 * one directed case or run for each finding in *Masbate-HDU design review*,
   as named in its table,
 * resets, each alone and both together, at the minimum length, from a random
