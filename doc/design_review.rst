@@ -249,8 +249,8 @@ describe the design with every fix in place.
      - medium
      - The edit is made at the accumulators' D pins and at the ID
        constant's term of the read multiplexer, and keeps the old logic:
-       137 cells. The sign-off configuration ``hdu_top_eco`` has a goal of
-       at most 250 added cells.
+       137 cells, and one more for the tiles' enable. The sign-off
+       configuration ``hdu_top_eco`` has a goal of at most 250 added cells.
      - Sign-off of ``hdu_top_eco`` (R79): ``cells_added`` 137, none
        removed, resized or moved, and its equivalence with the patched
        RTL's netlist and with the patched RTL.

@@ -14,9 +14,11 @@ which the throughput goal needs, grew the synthesized tile to 26,733 cells,
 and the top synthesizes to about 29,500 cells of its own (see the run
 records).
 
-This document describes revision 2 of the block, which release 1.2
+This document describes revision 2 of the block, which release 1.3
 delivers. Revision 2 adds a clear of the three event counters by a register
-write and reads ``0x4844_5502`` from ``ID``. It is made by a functional ECO
+write, reads ``0x4844_5502`` from ``ID`` and closes the tiles' call ports
+before their routing tables clear in an ``axil_aresetn`` reset alone. It is
+made by a functional ECO
 on release 1.1's routed top, so its tiles, outline, pins, placed cells and
 clock tree are those of release 1.1 (section Revision 2 by ECO).
 
@@ -25,7 +27,7 @@ clock tree are those of release 1.1 (section Revision 2 by ECO).
 
    * - Item
      - Revision 1 (releases 1.0 to 1.1)
-     - Revision 2 (release 1.2)
+     - Revision 2 (release 1.3)
    * - ``ID``
      - ``0x4844_5501``
      - ``0x4844_5502``
@@ -33,9 +35,15 @@ clock tree are those of release 1.1 (section Revision 2 by ECO).
      - read-only, cleared by ``rst_n``
      - also cleared by a write with any strobe set, at the write's
        acceptance edge
+   * - ``core_req_ready`` in an ``axil_aresetn`` reset alone
+     - falls two ``clk`` edges after the domain's reset register, so a beat
+       0 accepted at that edge looks up the cleared routing table and the
+       call completes -ENOSYS
+     - falls one or two ``clk`` edges earlier, so every accepted call looks
+       up the table as it stood
    * - Top layout
      - built by the flow from the frozen RTL
-     - release 1.1's routed top with 137 added cells
+     - release 1.1's routed top with 138 added cells
    * - Tiles, pins, outline, clock tree, timing budgets
      - as listed below
      - unchanged
@@ -971,6 +979,17 @@ its sum. The path from the write registers on ``clk_axi`` to the
 accumulators on ``clk`` is timed as one ``clk`` cycle, as every path
 between the two clocks is, and needs no exception.
 
+The tiles' copies of the routing table are cleared through one register in
+each tile, two ``clk`` edges after the AXI4-Lite domain's reset register
+``axil_reset_n`` falls, and a call looks the table up in the cycle after its
+beat 0. The tiles' enable, ``CONTROL.enable`` and ``axil_reset_n``, reaches
+``core_req_ready`` through two registers, so a beat 0 could still be
+accepted at the edge of the clear and would see the cleared table. In
+revision 2 the enable also takes the divider's ``axil_release``, which falls
+one or two ``clk`` edges before ``axil_reset_n``. No beat 0 is then accepted
+after the edge that follows the fall of ``axil_reset_n``, and the clear and
+the writes after the reset keep their timing.
+
 The edit is made at the accumulators' D pins and at the ID constant's term
 of the read multiplexer, so the old adders and the rest of the logic stay:
 
@@ -991,12 +1010,15 @@ of the read multiplexer, so the old adders and the rest of the logic stay:
    * - ``ID``: the address decode's term moves from bit 0 of the read
        value to a new OR gate on bit 1, and bit 0's input is tied low
      - 2
+   * - Tiles' enable: a NOR of the QN outputs of ``axil_reset_n`` and
+       ``axil_release`` replaces ``axil_reset_n`` at the enable's AND
+     - 1
 
 Copying the changed registers' whole fan-in cones from a new synthesis
 would have brought in three 32-bit adders and the read multiplexer again:
 the 98 changed registers' cones hold 508 cells in revision 2's netlist
 (``scripts/fanin_cells.py``), and the old cones would have had to leave a
-placement that the ECO keeps. The edit adds 137 cells, under the goal of
+placement that the ECO keeps. The edit adds 138 cells, under the goal of
 250.
 
 The ECO stage (``make hdu_top_eco``, ``flow/eco.tcl``) makes one round in
