@@ -1,5 +1,7 @@
 name,figure,value
 hdu_tile,bench_dispatch_per_kcycle,2885
+hdu_tile,bench_virus_end_ns,2259.6
+hdu_tile,bench_virus_start_ns,243.6
 hdu_tile,cell_area_um2,4686.97
 hdu_tile,core_area_um2,7041.89
 hdu_tile,die_area_um2,7224.32
@@ -7,7 +9,7 @@ hdu_tile,excepted_endpoints,0
 hdu_tile,exceptions,4
 hdu_tile,hold_slack_ns,0.002437
 hdu_tile,period_ns,1.1198
-hdu_tile,power_mw,12.1467
+hdu_tile,power_mw,13.432
 hdu_tile,setup_slack_ns,0.02618
 hdu_tile,synth_cells,26733
 hdu_tile,timed_endpoints,24680
@@ -22,7 +24,7 @@ hdu_top,hold_slack_ns,0.009622
 hdu_top,max_delays_ns,2.2396
 hdu_top,multicycles,3
 hdu_top,period_ns,1.1198
-hdu_top,power_mw,136.912
+hdu_top,power_mw,152.321
 hdu_top,setup_slack_ns,0.005562
 hdu_top,synth_cells,29845
 hdu_top,timed_endpoints,55722
@@ -37,7 +39,7 @@ hdu_top_eco,hold_slack_ns,0.009618
 hdu_top_eco,max_delays_ns,2.2396
 hdu_top_eco,multicycles,3
 hdu_top_eco,period_ns,1.1198
-hdu_top_eco,power_mw,136.918
+hdu_top_eco,power_mw,152.327
 hdu_top_eco,setup_slack_ns,0.005563
 hdu_top_eco,synth_cells,30334
 hdu_top_eco,timed_endpoints,55722
