@@ -41,6 +41,6 @@ hdu_top_eco,multicycles,3
 hdu_top_eco,period_ns,1.1198
 hdu_top_eco,power_mw,152.327
 hdu_top_eco,setup_slack_ns,0.005563
-hdu_top_eco,synth_cells,30334
+hdu_top_eco,synth_cells,29583
 hdu_top_eco,timed_endpoints,55722
 hdu_top_eco,wire_length_um,1.06817e+06
