@@ -30,6 +30,8 @@ hdu_top,synth_cells,29845
 hdu_top,timed_endpoints,55722
 hdu_top,wire_length_um,1.06724e+06
 hdu_top_eco,bench_dispatch_per_kcycle,2885
+hdu_top_eco,bench_virus_end_ns,2259.6
+hdu_top_eco,bench_virus_start_ns,243.6
 hdu_top_eco,cell_area_um2,8251.01
 hdu_top_eco,core_area_um2,90515.7
 hdu_top_eco,die_area_um2,91185.7
