@@ -15,6 +15,8 @@ hdu_tile,synth_cells,26733
 hdu_tile,timed_endpoints,24680
 hdu_tile,wire_length_um,250022
 hdu_top,bench_dispatch_per_kcycle,2885
+hdu_top,bench_virus_end_ns,2259.6
+hdu_top,bench_virus_start_ns,243.6
 hdu_top,cell_area_um2,8238.28
 hdu_top,core_area_um2,90515.7
 hdu_top,die_area_um2,91185.7
