@@ -251,7 +251,7 @@ describe the design with every fix in place.
        constant's term of the read multiplexer, and keeps the old logic:
        137 cells, and one more for the tiles' enable. The sign-off
        configuration ``hdu_top_eco`` has a goal of at most 250 added cells.
-     - Sign-off of ``hdu_top_eco`` (R79): ``cells_added`` 137, none
+     - Sign-off of ``hdu_top_eco`` (R118): ``cells_added`` 138, none
        removed, resized or moved, and its equivalence with the patched
        RTL's netlist and with the patched RTL.
    * - 21
@@ -292,6 +292,6 @@ The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
 own document) all pass on the RTL. Both protocol models pass, and they report
 the faults of rows 2 and 8 when those are put back. Rows 10 and 11 rest on
 layout runs, which are recorded under ``runs/``: the allocation loop met
-timing with +109 ps at placement, and the worst tile placement drops 1.13%
-at 1.25 times the virus power in the flat analysis of the layouts of release
-1.1 (R69; 1.07% in release 1.0.3, R41), against 3%.
+timing with +109 ps at placement, and the worst tile placement drops 1.26%
+at 1.25 times the virus power, over the virus traffic alone, in the flat
+analysis of the delivered layouts (R118), against 3%.
