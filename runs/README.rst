@@ -1004,3 +1004,153 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r87_mutant_draws.rst``
+   * - R99
+     - top (ECO)
+     - logic and timing groups after the ECO with the tiles' enable cell (138 added), all pass
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - \-
+     - 91,186
+     - ``r99_axil_reset_window.rst``
+   * - R100
+     - top (ECO)
+     - bench group on the mended RTL with the earlier bench, 15 of 15
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r99_axil_reset_window.rst``
+   * - R101
+     - top (ECO)
+     - bench, coverage, mutants (30 of 30, 20 of 20) and gatesim with the final bench, all pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r99_axil_reset_window.rst``
+   * - R102
+     - tile
+     - power and ir over the virus window, 13.43 mW, drop 0.28%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,224
+     - ``r99_axil_reset_window.rst``
+   * - R103, R104
+     - top (ECO), top
+     - power and ir before the tile's whole run, no tile power counted, taken back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91,186
+     - ``r99_axil_reset_window.rst``
+   * - R105
+     - tile
+     - whole run with ``--record`` and the virus window, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r99_axil_reset_window.rst``
+   * - R106, R107
+     - top (ECO), top
+     - power and ir with ``--record`` and the virus window, 152.33 and 152.32 mW, drop 1.34%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91,186
+     - ``r99_axil_reset_window.rst``
+   * - R108
+     - top (ECO)
+     - size with ``--record``, 29,583 synthesized cells for the mended RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r99_axil_reset_window.rst``
+   * - R109, R110
+     - tile, top
+     - ``make ir-maps``: power and ir without the hot-spot repair over the virus window, drop 0.35% and 1.83%; flat worst placement 1.26% after and 1.62% before the repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,224, 91,186
+     - ``r99_axil_reset_window.rst``
+   * - R111
+     - tile, top, top (ECO)
+     - ``make signoff`` from a clean checkout of ``bab399d``: tile SIGNOFF PASS; top SIGNOFF FAIL on the record check alone (two bench figures not recorded); ECO'd top's run stopped
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r99_axil_reset_window.rst``
+   * - R112
+     - tile
+     - release run (``--release``) with the virus window, SIGNOFF PASS
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r99_axil_reset_window.rst``
+   * - R113 to R115
+     - top (ECO)
+     - mutants with ``--seed`` 2, 3 and 4 on the mended RTL: 27, 29 and 30 of 30, 20, 20 and 19 of 20, pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r99_axil_reset_window.rst``
+   * - R116, R117
+     - top (ECO), top
+     - bench with ``--record``, the window's bench figures written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r99_axil_reset_window.rst``
+   * - R118
+     - top (ECO)
+     - whole run in the clean checkout of R111 at ``9bbaf2d``, and the own checks: SIGNOFF PASS, every own check passes
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r99_axil_reset_window.rst``
+   * - R119
+     - top
+     - whole run in the clean checkout of R111 at ``2d16fc8``: SIGNOFF PASS
+     - +5.6
+     - 0
+     - +9.6 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r99_axil_reset_window.rst``
