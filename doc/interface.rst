@@ -432,10 +432,10 @@ takes the new one.
 
 A slot that timed out after issue stays out of use until its late response
 arrives or ``rst_n``. ``HELD`` counts such slots. A read of ``HELD``
-accepted at edge R counts the slots held after ``clk`` edge R - 4. A slot is
-held from edge L + ``TIMEOUT`` + 1 (L + ``TIMEOUT`` + 2 for a call issued in
-its expiry cycle) until its late response, accepted at edge A, frees it at
-edge A + 2.
+accepted at edge R counts the slots held after ``clk`` edge R - 4. ``HELD`` counts a
+slot from edge L + ``TIMEOUT`` + 1 (L + ``TIMEOUT`` + 2 for a call issued in
+its expiry cycle) until edge A + 2, A being the edge at which its late
+response is accepted.
 
 AXI4-Lite register file
 -----------------------
