@@ -6,11 +6,12 @@ module hdu_clock_divider (
   input  logic axil_reset_seen_n,
   output logic clk_axi,
   output logic axil_phase,
-  output logic axil_reset_n
+  output logic axil_reset_n,
+  output logic axil_edge,
+  output logic axil_release
 );
 
   logic hold;
-  logic axil_release;
   logic [3:0] held_recently;
   logic [3:0] axil_quiet;
   logic toggle;
@@ -45,6 +46,9 @@ module hdu_clock_divider (
   end
 
   assign gate_enable = toggle && !hold;
+
+  // The next clk edge is a clk_axi edge
+  assign axil_edge = gate_enable;
 
   // Pass every second clk edge
   hdu_clock_gate u_gate (

@@ -8,6 +8,7 @@ module hdu_event_counters
   input  logic [TILES-1:0][1:0] event_late,
   input  logic [TILES-1:0][1:0] event_stray,
   input  logic [TILES-1:0][4:0] held_slots,
+  input  logic [2:0] clear,
   output logic [31:0] count_timeout,
   output logic [31:0] count_late,
   output logic [31:0] count_stray,
@@ -58,16 +59,16 @@ module hdu_event_counters
     end
   end
 
-  // Accumulate
+  // Accumulate; a clear restarts a counter from the events added at its edge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_timeout <= '0;
       count_late <= '0;
       count_stray <= '0;
     end else begin
-      count_timeout <= count_timeout + 32'(total_timeouts);
-      count_late <= count_late + 32'(total_late);
-      count_stray <= count_stray + 32'(total_stray);
+      count_timeout <= clear[0] ? 32'(total_timeouts) : count_timeout + 32'(total_timeouts);
+      count_late <= clear[1] ? 32'(total_late) : count_late + 32'(total_late);
+      count_stray <= clear[2] ? 32'(total_stray) : count_stray + 32'(total_stray);
     end
   end
 

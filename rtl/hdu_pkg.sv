@@ -50,6 +50,6 @@ package hdu_pkg;
   localparam logic [11:0] ADDRESS_COUNT_STRAY = 12'h028;
   localparam logic [11:0] ADDRESS_HELD = 12'h02C;
   localparam logic [11:0] ADDRESS_ROUTE0 = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4844_5501;
+  localparam logic [31:0] ID_VALUE = 32'h4844_5502;
 
 endpackage

@@ -31,7 +31,8 @@ module hdu_register_file
   output logic [CORES*WEIGHT_BITS-1:0] config_weights,
   output logic table_write,
   output logic [3:0] table_index,
-  output logic [ROUTE_ENTRY_BITS-1:0] table_entry
+  output logic [ROUTE_ENTRY_BITS-1:0] table_entry,
+  output logic [2:0] count_clear
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -185,6 +186,13 @@ module hdu_register_file
   end
 
   assign config_weights = weight;
+
+  // Clear an event counter on a write to it with any strobe, from the write's own handshake registers. The
+  // counters take it at the clk edge at which the write is accepted, which the top picks out with the
+  // divider's phase.
+  assign count_clear[0] = write_fire && reset_n && |write_strobe && write_address == ADDRESS_COUNT_TIMEOUT;
+  assign count_clear[1] = write_fire && reset_n && |write_strobe && write_address == ADDRESS_COUNT_LATE;
+  assign count_clear[2] = write_fire && reset_n && |write_strobe && write_address == ADDRESS_COUNT_STRAY;
 
   // Select the read value
   always_comb begin

@@ -96,6 +96,10 @@ module hdu_top
   logic [31:0] count_late;
   logic [31:0] count_stray;
   logic [31:0] held;
+  logic axil_edge;
+  logic axil_release;
+  logic [2:0] count_clear;
+  logic [2:0] counter_clear;
 
   // Resets and divided clock
   hdu_reset_control u_reset_control (
@@ -113,13 +117,19 @@ module hdu_top
     .axil_reset_seen_n(axil_reset_seen_n),
     .clk_axi(clk_axi),
     .axil_phase(axil_phase),
-    .axil_reset_n(axil_reset_n)
+    .axil_reset_n(axil_reset_n),
+    .axil_edge(axil_edge),
+    .axil_release(axil_release)
   );
 
   assign table_reset = !axil_reset_n;
 
-  // Hold the tiles' enable low while the AXI4-Lite domain is in reset, whose registers see no edge while the divider is stopped
-  assign tile_enable = config_enable && axil_reset_n;
+  // Hold the tiles' enable low while the AXI4-Lite domain is in reset, whose registers see no edge
+  // while the divider is stopped, and from the clk edge at which the divider decides to reset it,
+  // one or two clk edges before axil_reset_n falls. A tile then accepts no beat 0 after the edge
+  // that follows that fall, so every accepted call looks up its tile's copy of the routing table
+  // before the copy is cleared, two clk edges after the fall.
+  assign tile_enable = config_enable && axil_reset_n && axil_release;
 
   // Bring the gate override into clk
   always_ff @(posedge clk) begin
@@ -157,8 +167,12 @@ module hdu_top
     .config_weights(config_weights),
     .table_write(table_write),
     .table_index(table_index),
-    .table_entry(table_entry)
+    .table_entry(table_entry),
+    .count_clear(count_clear)
   );
+
+  // A counter clears at the clk edge at which its clearing write is accepted, the clk_axi edge
+  assign counter_clear = count_clear & {3{axil_edge}};
 
   // Event counters
   hdu_event_counters u_event_counters (
@@ -168,6 +182,7 @@ module hdu_top
     .event_late(event_late),
     .event_stray(event_stray),
     .held_slots(held_slots),
+    .clear(counter_clear),
     .count_timeout(count_timeout),
     .count_late(count_late),
     .count_stray(count_stray),
