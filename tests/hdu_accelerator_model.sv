@@ -91,6 +91,15 @@ module hdu_accelerator_model (
     return count;
   endfunction
 
+  // Answer a held call at clk edge at, which must be at least two edges away
+  function automatic void release_tag(logic [9:0] tag, longint at);
+    foreach (pending[i])
+      if (pending[i].tag == tag) begin
+        pending[i].freed = 1;
+        pending[i].due = at;
+      end
+  endfunction
+
   function automatic int count_pending(int source);
     int count = 0;
     foreach (pending[i])

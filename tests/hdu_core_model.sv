@@ -28,6 +28,7 @@ module hdu_core_model (
   int          beat_gap_pct [CORES];
   int          wb_policy [CORES];
   int          wb_release [CORES];
+  int          wb_ready_from [CORES];
 
   // Scripted calls as {beat2, beat1, beat0}, sent before generated ones
   logic [383:0] script [CORES][$];
@@ -42,6 +43,7 @@ module hdu_core_model (
   logic [7:0]   next_thread [CORES];
   int unsigned  calls_started [CORES];
   int unsigned  calls_returned [CORES];
+  int           now;
 
   initial begin
     for (int c = 0; c < CORES; c++) begin
@@ -53,6 +55,7 @@ module hdu_core_model (
       beat_gap_pct[c] = 0;
       wb_policy[c] = WB_ALWAYS;
       wb_release[c] = 0;
+      wb_ready_from[c] = 1 << 30;
       active[c] = 0;
       beat[c] = 0;
       pause[c] = 0;
@@ -64,6 +67,7 @@ module hdu_core_model (
         thread_busy[c][t] = 0;
     end
     unrouted_helper = 32'h0777;
+    now = 0;
     req_valid = '0;
     req_data = '0;
     wb_ready = '1;
@@ -132,6 +136,7 @@ module hdu_core_model (
 
 
   always @(posedge clk) begin
+    now++;
     for (int c = 0; c < CORES; c++) begin
       // Return threads
       if (wb_valid[c] && wb_ready[c]) begin
@@ -181,8 +186,9 @@ module hdu_core_model (
 
       case (wb_policy[c])
         WB_RANDOM: wb_ready[c] <= ($urandom_range(1) == 1);
+        // Held, but high for wb_release cycles, and from clk edge wb_ready_from on
         WB_HOLD: begin
-          wb_ready[c] <= (wb_release[c] > 0);
+          wb_ready[c] <= (wb_release[c] > 0) || now + 1 >= wb_ready_from[c];
           if (wb_release[c] > 0)
             wb_release[c]--;
         end

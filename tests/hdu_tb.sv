@@ -10,7 +10,7 @@ module hdu_tb;
   localparam logic [63:0] RETVAL_EINVAL = 64'hFFFF_FFFF_FFFF_FFEA;
   localparam logic [63:0] RETVAL_ENOSYS = 64'hFFFF_FFFF_FFFF_FFDA;
   localparam logic [63:0] RETVAL_ETIMEDOUT = 64'hFFFF_FFFF_FFFF_FF92;
-  localparam logic [31:0] ID_VALUE = 32'h4844_5501;
+  localparam logic [31:0] ID_VALUE = 32'h4844_5502;
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] TIMEOUT = 12'h008;
   localparam logic [11:0] WEIGHT0 = 12'h010;
@@ -180,6 +180,7 @@ module hdu_tb;
   int unissued [CORES][$];
   int abandoned [int];
   int live_tag [1024];
+  int shown_generation [8][16];
   int next_id = 1;
   int open_calls = 0;
   int live_tags = 0;
@@ -206,6 +207,27 @@ module hdu_tb;
   int timeouts_seen = 0;
   int late_seen = 0;
   int stray_seen = 0;
+
+  // Event counters across clears, in the order COUNT_TIMEOUT, COUNT_LATE, COUNT_STRAY
+  localparam int COUNTERS = 3;
+  int cleared_events [COUNTERS];
+  int cleared_events_if [COUNTERS];
+  bit clear_undecided [COUNTERS];
+  int clear_edge [COUNTERS];
+  int clear_read_counter = -1;
+  int clear_read_edge = -100;
+  int core_reset_last = -100;
+  int write_accepted_at = -100;
+  bit write_accepted_phase = 0;
+  int read_accepted_at = -100;
+  int write_offered_at = -100;
+  int write_accept_delay = 4;
+  int access_from = 0;
+  int axi_edge_at = -100;
+  bit axi_edge_phase = 0;
+
+  // Edge at which each event since rst_n is counted
+  int count_edges [COUNTERS][$];
   int calls_accepted = 0;
   int calls_completed = 0;
   int requests_total = 0;
@@ -232,6 +254,7 @@ module hdu_tb;
   int first_rsp_after_reset = -1;
   int first_axi_after_reset = -1;
   logic [9:0] last_tag [CORES];
+  logic [63:0] last_retval [CORES];
 
   // Per-core record of beats, requests and results that waited in a slot
   int accepted_by_core [CORES];
@@ -296,6 +319,7 @@ module hdu_tb;
   logic [31:0] held_rdata;
   int shadow_reset_at = NEVER;
   int axi_quiet_until = -1;
+  int axi_reset_at = NEVER;
   int last_phase_change = -100;
   int joint_resets = 0;
   int restarts_checked = 0;
@@ -372,12 +396,19 @@ module hdu_tb;
     end
     for (int t = 0; t < 1024; t++)
       live_tag[t] = 0;
+    forget_generations();
     for (int k = 0; k < 16; k++) begin
       route_old[k] = '0;
       route_new[k] = '0;
     end
     for (int w = 0; w < 4; w++)
       weight_value[w] = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      cleared_events[k] = 0;
+      cleared_events_if[k] = 0;
+      clear_undecided[k] = 0;
+      clear_edge[k] = -100;
+    end
   end
 
   // Route lookup as the tile makes it
@@ -449,6 +480,9 @@ module hdu_tb;
       route_new[k] = '0;
     route_window = 1;
     enable_changed = edge_count;
+    if (read_pending && clear_read_counter >= 0)
+      fail("the read beside a counter clear was lost with axil_aresetn (bench error)");
+    clear_read_counter = -1;
     read_pending = 0;
     write_pending = 0;
   endfunction
@@ -703,6 +737,8 @@ module hdu_tb;
     int core;
     int position;
     int id = find_unissued(int'(tag[9:7]), helper, args, core, position);
+    if (tag[6:2] < 5'd16)
+      shown_generation[tag[9:7]][tag[6:2]] = int'(tag[1:0]);
     requests_total++;
     requests_port[p]++;
     if (count_window)
@@ -782,6 +818,7 @@ module hdu_tb;
     int id = live_tag[tag];
     if (id == 0) begin
       stray_seen++;
+      count_edges[2].push_back(edge_count + RESPONSE_COUNT_DELAY);
       return;
     end
     live_tag[tag] = 0;
@@ -791,6 +828,7 @@ module hdu_tb;
       return;
     if (calls[id].timed_out) begin
       late_seen++;
+      count_edges[1].push_back(edge_count + RESPONSE_COUNT_DELAY);
       calls.delete(id);
       return;
     end
@@ -848,6 +886,7 @@ module hdu_tb;
     open_calls--;
     calls_completed++;
     completed_by_core[c]++;
+    last_retval[c] = retval;
     first = first_expiry(id);
     last = last_expiry(id);
 
@@ -884,12 +923,14 @@ module hdu_tb;
         fail($sformatf("core %0d thread %0d timed out %0d cycles after its last beat, limit TIMEOUT + 8 with TIMEOUT %s",
                        c, thread, wb_shown[c] - calls[id].accepted, timeout_of(id)));
       timeouts_seen++;
+      count_edges[0].push_back(wb_shown[c] - 1 + TIMEOUT_COUNT_DELAY);
       if (calls[id].issued) begin
         issued_expired++;
         slots_counted[c]--;
       end
       if (calls[id].answered) begin
         late_seen++;
+        count_edges[1].push_back(calls[id].answered_at + RESPONSE_COUNT_DELAY);
         calls.delete(id);
       end else begin
         calls[id].timed_out = 1;
@@ -923,9 +964,90 @@ module hdu_tb;
     calls.delete(id);
   endfunction
 
+  // Event counter behind an address, or -1
+  function automatic int counter_of(logic [11:0] address);
+    if (address == COUNT_TIMEOUT) return 0;
+    if (address == COUNT_LATE) return 1;
+    if (address == COUNT_STRAY) return 2;
+    return -1;
+  endfunction
+
+  function automatic string counter_name(int counter);
+    case (counter)
+      0: return "COUNT_TIMEOUT";
+      1: return "COUNT_LATE";
+      default: return "COUNT_STRAY";
+    endcase
+  endfunction
+
+  function automatic int events_seen(int counter);
+    case (counter)
+      0: return timeouts_seen;
+      1: return late_seen;
+      default: return stray_seen;
+    endcase
+  endfunction
+
+  // Edges from the ports to the counters (Masbate-HDU specification, Event counters)
+  // A -ETIMEDOUT loaded at edge E is first sampled on core_wb_valid at E+1 and counted at E+3.
+  localparam int RESPONSE_COUNT_DELAY = 5;
+  localparam int TIMEOUT_COUNT_DELAY = 3;
+  localparam int TIMEOUT_LOAD_DELAY = 2;
+
+  function automatic int counted_between(int counter, int first, int last);
+    int count = 0;
+    foreach (count_edges[counter][i])
+      if (count_edges[counter][i] >= first && count_edges[counter][i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  // Exactly one stray accepted at every clk edge from first to last
+  function automatic bit stream_ran(int first, int last);
+    int strays [int];
+    if (last < first)
+      return 0;
+    foreach (count_edges[2][i]) begin
+      int accepted = count_edges[2][i] - RESPONSE_COUNT_DELAY;
+      if (accepted >= first && accepted <= last)
+        strays[accepted] = strays.exists(accepted) ? strays[accepted] + 1 : 1;
+    end
+    for (int edge_number = first; edge_number <= last; edge_number++)
+      if (!strays.exists(edge_number) || strays[edge_number] != 1)
+        return 0;
+    return 1;
+  endfunction
+
+  // Clearing write accepted at this edge
+  // A read of the counter accepted at the same edge accounts for the events before the clear. Without one,
+  // the events cleared are known only on an idle block, or between two clears of one stray stream.
+  function automatic void clear_counter(int counter, bit with_read, bit certain);
+    if (rsp_in_reset)
+      return;
+    if (!certain) begin
+      cleared_events_if[counter] = events_seen(counter);
+      clear_undecided[counter] = 1;
+      return;
+    end
+    if (with_read) begin
+      clear_read_counter = counter;
+      clear_read_edge = edge_count;
+    end else if (counter == 2 && clear_edge[2] > core_reset_last &&
+                 stream_ran(clear_edge[2] - RESPONSE_COUNT_DELAY, edge_count - RESPONSE_COUNT_DELAY - 1)) begin
+      cleared_events[2] += counted_between(2, clear_edge[2], edge_count - 1);
+      cleared_events_if[2] += counted_between(2, clear_edge[2], edge_count - 1);
+    end else begin
+      cleared_events[counter] = events_seen(counter);
+      cleared_events_if[counter] = events_seen(counter);
+      clear_undecided[counter] = 0;
+    end
+    clear_edge[counter] = edge_count;
+  endfunction
+
   // Register-file shadow at an accepted read or write
   function automatic void take_read();
     read_pending = 1;
+    read_accepted_at = edge_count;
     read_address = axil_araddr;
     read_mask = mapped(axil_araddr) ? field_mask(axil_araddr) : 32'hFFFF_FFFF;
     read_checked = !(axil_araddr >= COUNT_TIMEOUT && axil_araddr <= HELD);
@@ -933,10 +1055,18 @@ module hdu_tb;
     read_response = mapped(axil_araddr) ? OKAY : SLVERR;
   endfunction
 
-  function automatic void take_write();
+  function automatic void take_write(bit certain = 1);
+    int counter = counter_of(axil_awaddr);
     write_pending = 1;
     write_response = mapped(axil_awaddr) ? OKAY : SLVERR;
     apply_write(axil_awaddr, axil_wdata, axil_wstrb);
+    if (certain) begin
+      write_accepted_at = edge_count;
+      write_accepted_phase = axil_phase;
+    end
+    if (counter >= 0 && axil_wstrb != '0)
+      clear_counter(counter, read_pending && read_accepted_at == edge_count && counter_of(read_address) == counter,
+                    certain);
   endfunction
 
   function automatic logic [41:0] axi_outputs();
@@ -1137,6 +1267,10 @@ module hdu_tb;
     if (phase_changed)
       last_phase_change = edge_count;
     is_axi = phase_known && !joint_reset && edge_count >= restart + 4 && (edge_count % 2 == axi_parity);
+    if (is_axi) begin
+      axi_edge_at = edge_count;
+      axi_edge_phase = axil_phase;
+    end
 
     // AXI4-Lite outputs move only after clk_axi edges
     if (axi_outputs() != axi_outputs_before && edge_count >= axi_judged_from) begin
@@ -1195,8 +1329,18 @@ module hdu_tb;
                          read_expect & read_mask, read_response));
         else if (!read_checked && axil_rresp != OKAY)
           fail($sformatf("read of %03h answered %0d", read_address, axil_rresp));
+        if (read_pending && clear_read_counter >= 0) begin
+          if (core_reset_last < clear_read_edge) begin
+            cleared_events[clear_read_counter] += int'(axil_rdata);
+            cleared_events_if[clear_read_counter] += int'(axil_rdata);
+          end
+          clear_read_counter = -1;
+        end
         read_pending = 0;
       end
+      if (edge_count == write_accepted_at + 4 && axi_reset_fall < write_accepted_at && !axil_bvalid)
+        fail($sformatf("no write response at the clk_axi edge after the write accepted at clk edge %0d",
+                       write_accepted_at));
       if (axil_bvalid && axil_bready) begin
         if (!write_pending)
           fail("write response with no write outstanding");
@@ -1223,7 +1367,7 @@ module hdu_tb;
       if (axil_arvalid && !(is_axi && axil_arready))
         take_read();
       if (axil_awvalid && !(is_axi && axil_awready))
-        take_write();
+        take_write(0);
     end
 
     // Core call ports, judged once reset has acted
@@ -1277,6 +1421,8 @@ module hdu_tb;
       if (p == PORTS - 1 && grants_judged)
         judge_grants(edge_count - 4);
     end
+
+    steer_strays();
 
     // Accelerator response ports
     for (int q = 0; q < PORTS; q++) begin
@@ -1341,6 +1487,14 @@ module hdu_tb;
       timeouts_seen = 0;
       late_seen = 0;
       stray_seen = 0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        cleared_events[k] = 0;
+        cleared_events_if[k] = 0;
+        clear_undecided[k] = 0;
+        count_edges[k].delete();
+      end
+      core_reset_last = edge_count;
+      forget_generations();
     end
     if (rst_high_run == 1 && edge_count > 1) begin
       first_ready_after_reset = -1;
@@ -1348,6 +1502,10 @@ module hdu_tb;
     end
     if (rst_high_run > 8 && abandoned.size() > 0)
       abandoned.delete();
+
+    // Assert axil_aresetn at a set edge, so that its edge 0 is exactly the next one
+    if (edge_count == axi_reset_at)
+      axil_aresetn <= 1'b0;
 
     // AXI4-Lite master: abandon on reset, start on a clk_axi edge or with the release
     if (!axil_aresetn && axi_low_run == 1) begin
@@ -1365,7 +1523,7 @@ module hdu_tb;
     end
     begin
       bit start;
-      start = is_axi && axil_aresetn;
+      start = is_axi && axil_aresetn && edge_count >= access_from;
       if (write_state == 1 && start) begin
         axil_awaddr <= write_address;
         axil_wdata <= write_data;
@@ -1374,6 +1532,7 @@ module hdu_tb;
         axil_wvalid <= 1'b1;
         write_state = 2;
         write_waited = 0;
+        write_offered_at = edge_count;
       end else if (write_state == 2 && is_axi) begin
         if (axil_awvalid && axil_awready) begin
           axil_awvalid <= 1'b0;
@@ -1587,22 +1746,119 @@ module hdu_tb;
              calls_accepted, calls_completed, requests_total, requests_port[0], requests_port[1], requests_port[2]);
   endtask
 
-  // Event counters against what the ports showed
-  task automatic check_counters(int held_expected = 0);
+  // Event counters against what the ports showed, less what clears took out
+  // A clear whose write was lost with axil_aresetn may have acted or not, and the value read decides it.
+  task automatic check_counters(int held_expected = 0, string after = "");
     logic [31:0] value;
-    read_register(COUNT_TIMEOUT, value);
-    if (value != 32'(timeouts_seen))
-      fail($sformatf("COUNT_TIMEOUT %0d, %0d calls completed -ETIMEDOUT", value, timeouts_seen));
-    read_register(COUNT_LATE, value);
-    if (value != 32'(late_seen))
-      fail($sformatf("COUNT_LATE %0d, %0d late responses sent", value, late_seen));
-    read_register(COUNT_STRAY, value);
-    if (value != 32'(stray_seen))
-      fail($sformatf("COUNT_STRAY %0d, %0d stray responses sent", value, stray_seen));
+    string suffix = (after == "") ? "" : {", ", after};
+    string events [COUNTERS] = '{"calls completed -ETIMEDOUT", "late responses sent", "stray responses sent"};
+    for (int k = 0; k < COUNTERS; k++) begin
+      int expected = events_seen(k) - cleared_events[k];
+      int expected_if = events_seen(k) - cleared_events_if[k];
+      read_register(COUNT_TIMEOUT + 12'(4 * k), value);
+      if (clear_undecided[k] && value == 32'(expected_if) && expected_if != expected) begin
+        $display("[%0d] counters: the clear of %s lost with axil_aresetn acted, %0d read", edge_count, counter_name(k), value);
+        cleared_events[k] = cleared_events_if[k];
+      end else if (value != 32'(expected)) begin
+        if (clear_undecided[k])
+          fail($sformatf("%s %0d, expected %0d, or %0d had the clear lost with axil_aresetn acted (%0d %s, %0d cleared)%s",
+                         counter_name(k), value, expected, expected_if, events_seen(k), events[k], cleared_events[k],
+                         suffix));
+        else
+          fail($sformatf("%s %0d, expected %0d (%0d %s, %0d cleared)%s", counter_name(k), value, expected,
+                         events_seen(k), events[k], cleared_events[k], suffix));
+      end else if (clear_undecided[k] && expected_if != expected) begin
+        $display("[%0d] counters: the clear of %s lost with axil_aresetn did not act, %0d read", edge_count,
+                 counter_name(k), value);
+      end
+      clear_undecided[k] = 0;
+      cleared_events_if[k] = cleared_events[k];
+    end
     read_register(HELD, value);
     if (value != 32'(held_expected))
       fail($sformatf("HELD %0d, expected %0d", value, held_expected));
-    $display("[%0d] counters: %0d timeouts, %0d late, %0d stray", edge_count, timeouts_seen, late_seen, stray_seen);
+    $display("[%0d] counters: %0d timeouts, %0d late, %0d stray, of which %0d, %0d, %0d cleared", edge_count, timeouts_seen,
+             late_seen, stray_seen, cleared_events[0], cleared_events[1], cleared_events[2]);
+  endtask
+
+  // Clear a counter with a read of it accepted at the same clk_axi edge, and return the value read
+  task automatic clear_with_read(int counter, output logic [31:0] value, input logic [3:0] strobe = 4'hF,
+                                 input logic [31:0] data = 32'hFFFF_FFFF);
+    logic [1:0] write_response_value;
+    logic [1:0] read_response_value;
+    logic [11:0] address = COUNT_TIMEOUT + 12'(4 * counter);
+    axi_wait();
+    fork
+      write_access(address, data, strobe, write_response_value);
+      read_access(address, value, read_response_value);
+    join
+    if (write_accepted_at != read_accepted_at)
+      fail($sformatf("the clearing write and the read of %s were accepted at clk edges %0d and %0d, not together (bench error)",
+                     counter_name(counter), write_accepted_at, read_accepted_at));
+    if (write_response_value != OKAY || read_response_value != OKAY)
+      fail($sformatf("clear of %s answered %0d, its read %0d", counter_name(counter), write_response_value,
+                     read_response_value));
+  endtask
+
+  // Clear with a read beside it, both offered so that they are accepted at clk edge clear_at
+  task automatic clear_with_read_at(int counter, int clear_at, output logic [31:0] value);
+    access_from = clear_at - write_accept_delay;
+    clear_with_read(counter, value);
+    access_from = 0;
+    if (write_accepted_at != clear_at)
+      fail($sformatf("the clear of %s placed at clk edge %0d was accepted at %0d (bench error)", counter_name(counter),
+                     clear_at, write_accepted_at));
+  endtask
+
+  // The first clk_axi edge from earliest on at which axil_phase is sampled as phase
+  function automatic int axi_edge_with_phase(int earliest, bit phase);
+    int found = next_axi_edge(earliest - 1, 1);
+    if ((axi_edge_phase ^ bit'(((found - axi_edge_at) / 2) % 2)) != phase)
+      found += 2;
+    return found;
+  endfunction
+
+  // Stray tags clear of every call in flight
+  // A slot holds at most one allocation that acc_req has not shown yet, so a stray takes the generation
+  // two past the last one shown. A slot not shown since rst_n has an unknown generation, so its strays
+  // move to slot + 16, which no tile has, once a call of the tile is on its way.
+  localparam logic [39:0] STRAY_MARK = 40'h53_5452_4159;
+
+  function automatic void forget_generations();
+    for (int t = 0; t < 8; t++)
+      for (int s = 0; s < 16; s++)
+        shown_generation[t][s] = -1;
+  endfunction
+
+  function automatic logic [9:0] stray_tag(logic [9:0] tag);
+    int tile = int'(tag[9:7]);
+    int slot = int'(tag[6:2]);
+    if (slot >= 16)
+      return tag;
+    if (shown_generation[tile][slot] >= 0)
+      return {tag[9:2], 2'(shown_generation[tile][slot] + 2)};
+    for (int c = 4 * tile; c < 4 * tile + 4; c++)
+      if (cores.active[c] || unissued[c].size() > 0)
+        return {tag[9:7], 1'b1, tag[5:0]};
+    return tag;
+  endfunction
+
+  // Retag the queued strays at every edge, since one may wait in the queue while its slot moves on
+  function automatic void steer_strays();
+    foreach (accelerators.pending[i])
+      if (accelerators.pending[i].result[63:24] == STRAY_MARK)
+        accelerators.pending[i].tag = stray_tag(accelerators.pending[i].tag);
+  endfunction
+
+  // Queue stray responses on one port, which offers them one per clk cycle
+  task automatic inject_strays(int count, int port);
+    for (int i = 0; i < count; i++) begin
+      logic [9:0] tag;
+      do
+        tag = 10'($urandom_range(1023));
+      while (live_tag[tag] != 0);
+      accelerators.inject(port, stray_tag(tag), 64'h5354_5241_5900_0000 | 64'(i));
+    end
   endtask
 
   task automatic report_latency();
@@ -2724,12 +2980,177 @@ module hdu_tb;
     $display("[%0d] %s: %0d -ETIMEDOUT written back, every slot freed", edge_count, name, timeouts_seen - timeouts);
   endtask
 
+  // Single events around a clear of COUNT_TIMEOUT or COUNT_LATE
+  localparam int EDGE_CORE = 9;
+  localparam int EDGE_TIMEOUT = 12;
+  int edge_thread = 200;
+  int call_push_delay = 3;
+
+  function automatic string edge_offset(int offset);
+    if (offset == 0)
+      return "W";
+    return (offset < 0) ? $sformatf("W-%0d", -offset) : $sformatf("W+%0d", offset);
+  endfunction
+
+  // Send a call from core 9 to port 1, which holds its answer, at clk edge push_at
+  task automatic held_call(input int push_at, output int last_beat, output logic [9:0] tag);
+    logic [7:0] thread = 8'(edge_thread);
+    int issued = issued_by_core[EDGE_CORE];
+    int waited = 0;
+    edge_thread++;
+    while (edge_count < push_at)
+      @(posedge clk);
+    cores.script[EDGE_CORE].push_back(scripted_call(helpers[1], thread));
+    while (issued_by_core[EDGE_CORE] == issued && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    last_beat = (open_call[EDGE_CORE][thread] != 0) ? calls[open_call[EDGE_CORE][thread]].accepted : -1;
+    tag = last_tag[EDGE_CORE];
+  endtask
+
+  // Let the held answer in, and wait until it is taken
+  task automatic answer_held(logic [9:0] tag);
+    int waited = 0;
+    accelerators.release_tag(tag, edge_count + 3);
+    while (live_tag[tag] != 0 && waited < 50) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Read the counter beside its clear at W and after it, with one event counted at W + offset
+  // The read at W returns the events counted from the clear before it to W-1, and the read at R those counted
+  // at W to R-1. So the event is taken out when it is counted before W, and kept when it is counted at W or later.
+  task automatic check_exact_clear(int counter, string name, int offset, bit phase, int since, int clear_at,
+                                   logic [31:0] beside);
+    logic [31:0] value;
+    int expected;
+    string where = edge_offset(offset);
+    if (write_accepted_phase != phase || count_edges[counter].size() == 0 ||
+        count_edges[counter][$] != clear_at + offset)
+      fail($sformatf("%s placed at %s of a clear at clk edge %0d with axil_phase %b was counted at edge %0d, the clear had axil_phase %b (bench error)",
+                     name, where, clear_at, phase, count_edges[counter].size() ? count_edges[counter][$] : -1,
+                     write_accepted_phase));
+    expected = counted_between(counter, since, clear_at - 1);
+    if (beside != 32'(expected))
+      fail($sformatf("%s read %0d beside its clear at clk edge %0d, axil_phase %b, with one %s counted at %s, expected %0d",
+                     counter_name(counter), beside, clear_at, phase, name, where, expected));
+    while (edge_count < clear_at + 3)
+      @(posedge clk);
+    read_register(COUNT_TIMEOUT + 12'(4 * counter), value);
+    expected = counted_between(counter, clear_at, read_accepted_at - 1);
+    if (value != 32'(expected))
+      fail($sformatf("%s read %0d at clk edge %0d after its clear at %0d, axil_phase %b, with one %s counted at %s, expected %0d",
+                     counter_name(counter), value, read_accepted_at, clear_at, phase, name, where, expected));
+    $display("[%0d] timeout: %s cleared at clk edge %0d, axil_phase %b, one %s counted at %s, read %0d beside the clear and %0d at edge %0d",
+             edge_count, counter_name(counter), clear_at, phase, name, where, beside, value, read_accepted_at);
+  endtask
+
+  // A -ETIMEDOUT with a free writeback, placed by its call's last beat
+  task automatic timeout_at_clear(int offset, bit phase);
+    int clear_at = axi_edge_with_phase(edge_count + EDGE_TIMEOUT + 16, phase);
+    int last_beat = clear_at + offset - EDGE_TIMEOUT - TIMEOUT_LOAD_DELAY - TIMEOUT_COUNT_DELAY;
+    int since = clear_edge[0];
+    int accepted;
+    logic [9:0] tag;
+    logic [31:0] value;
+    held_call(last_beat - call_push_delay, accepted, tag);
+    if (accepted != last_beat)
+      fail($sformatf("the call placed for a last beat at clk edge %0d had it at %0d (bench error)", last_beat, accepted));
+    clear_with_read_at(0, clear_at, value);
+    check_exact_clear(0, "-ETIMEDOUT", offset, phase, since, clear_at, value);
+    answer_held(tag);
+  endtask
+
+  // A -ETIMEDOUT that waits for a held writeback, placed by the edge at which the core takes the result before it
+  // The -ETIMEDOUT follows from its slot at that edge, as results do (Masbate-HDU specification, Return path).
+  task automatic timeout_at_release(int offset, bit phase);
+    logic [7:0] thread = 8'(edge_thread);
+    int clear_at;
+    int since;
+    int accepted;
+    int waited = 0;
+    logic [9:0] tag;
+    logic [31:0] value;
+    edge_thread++;
+    cores.wb_policy[EDGE_CORE] = 2;
+    cores.script[EDGE_CORE].push_back(scripted_call(helpers[0], thread));
+    while (!core_wb_valid[EDGE_CORE] && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    held_call(edge_count + 1, accepted, tag);
+    wait_cycles(EDGE_TIMEOUT + 8);
+    clear_at = axi_edge_with_phase(edge_count + 12, phase);
+    since = clear_edge[0];
+    cores.wb_ready_from[EDGE_CORE] = clear_at + offset - TIMEOUT_COUNT_DELAY;
+    clear_with_read_at(0, clear_at, value);
+    check_exact_clear(0, "-ETIMEDOUT", offset, phase, since, clear_at, value);
+    cores.wb_policy[EDGE_CORE] = 0;
+    cores.wb_ready_from[EDGE_CORE] = NEVER;
+    answer_held(tag);
+  endtask
+
+  // A late response, placed by the edge at which the held answer is let in
+  task automatic late_at_clear(int offset, bit phase);
+    int clear_at;
+    int since;
+    int accepted;
+    logic [9:0] tag;
+    logic [31:0] value;
+    held_call(edge_count + 1, accepted, tag);
+    wait_cycles(EDGE_TIMEOUT + 8);
+    clear_at = axi_edge_with_phase(edge_count + 12, phase);
+    since = clear_edge[1];
+    accelerators.release_tag(tag, clear_at + offset - RESPONSE_COUNT_DELAY);
+    clear_with_read_at(1, clear_at, value);
+    check_exact_clear(1, "late response", offset, phase, since, clear_at, value);
+  endtask
+
+  // COUNT_TIMEOUT and COUNT_LATE cleared around single events, counted at W-2 to W+2 of the clear
+  task automatic exact_edge_clears();
+    logic [31:0] value;
+    logic [9:0] tag;
+    int accepted;
+    int push_at;
+    write_register(TIMEOUT, EDGE_TIMEOUT);
+    accelerators_set(0, 100, 1, 1);
+    accelerators_set(1, 100, 1, 1);
+    accelerators.hold[1] = 1;
+
+    // Measure a clear from its offer to its acceptance, and a call from its push to its last beat
+    clear_with_read(0, value);
+    write_accept_delay = write_accepted_at - write_offered_at;
+    push_at = edge_count + 2;
+    held_call(push_at, accepted, tag);
+    call_push_delay = accepted - push_at;
+    answer_held(tag);
+    $display("[%0d] timeout: a clear is accepted %0d clk edges after its offer, a call's last beat %0d after its push",
+             edge_count, write_accept_delay, call_push_delay);
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -2; offset <= 2; offset++)
+        timeout_at_clear(offset, phase);
+    timeout_at_release(0, 1);
+
+    // Take out the late responses of the calls above
+    clear_with_read(1, value);
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -2; offset <= 2; offset++)
+        late_at_clear(offset, phase);
+  endtask
+
   // Timeouts shorter than the accelerator, with late and stray responses
   task automatic test_timeout();
     logic [31:0] value;
     power_up();
     configure(40);
     timeouts_allowed = 1;
+    exact_edge_clears();
+    drain();
+    check_counters();
+    write_register(TIMEOUT, 40);
     strict_timeout = 1;
     for (int i = 0; i < 12; i++) begin
       bit late = (i % 2 == 0);
@@ -2750,6 +3171,9 @@ module hdu_tb;
       for (int g = 1; g < 4; g++)
         accelerators.inject(g - 1, {tag[9:2], tag[1:0] + 2'(g)}, 64'(g));
       accelerators.inject(2, {3'd6, 5'(i), 2'(i)}, 64'hFEED);
+
+      // Clear each counter in turn while the strays arrive
+      clear_with_read(i % COUNTERS, value);
       while (completed_by_core[5] == completed && waited < 400) begin
         @(posedge clk);
         waited++;
@@ -2757,6 +3181,7 @@ module hdu_tb;
       if (late) begin
         if (timeouts_seen != timeouts + 1)
           fail($sformatf("call %0d with a 100-cycle accelerator did not time out", i));
+        write_register(HELD, 32'hFFFF_FFFF);
         read_register(HELD, value);
         if (value != 32'd1)
           fail($sformatf("HELD %0d while one timed-out slot waits for its response", value));
@@ -2775,7 +3200,12 @@ module hdu_tb;
     write_register(TIMEOUT, 50);
     accelerators_set(1, 100, 30, 70);
     cores_call(5, 6, 3'b010);
-    progress("timeout mix", 800, 400);
+    progress("timeout mix", 400);
+    clear_with_read(0, value);
+    $display("[%0d] timeout: COUNT_TIMEOUT read %0d as it was cleared", edge_count, value);
+    clear_with_read(1, value);
+    $display("[%0d] timeout: COUNT_LATE read %0d as it was cleared", edge_count, value);
+    progress("timeout mix", 400);
     drain();
     check_counters();
 
@@ -2792,12 +3222,21 @@ module hdu_tb;
     read_register(HELD, value);
     if (value != 32'd128)
       fail($sformatf("HELD %0d with all 128 slots timed out", value));
+    write_register(HELD, 32'h0000_0000);
+    read_register(HELD, value);
+    if (value != 32'd128)
+      fail($sformatf("HELD %0d after a write to it with all 128 slots timed out", value));
     cores_stop();
     wait_cycles(80);
     check_tiles_full("timeout");
     $display("[%0d] timeout: all 128 slots timed out and held, %0d timeouts, HELD %0d", edge_count, timeouts_seen, value);
+
+    // Clear COUNT_LATE while the 128 late responses arrive
     for (int p = 0; p < PORTS; p++)
       accelerators.hold[p] = 0;
+    wait_cycles(12);
+    clear_with_read(1, value);
+    $display("[%0d] timeout: COUNT_LATE read %0d as it was cleared among the late responses", edge_count, value);
     drain();
     check_counters();
 
@@ -2835,10 +3274,13 @@ module hdu_tb;
       for (int p = 0; p < PORTS; p++)
         accelerators_set(p, 100, 30, 60);
       cores_call(0, CORES - 1, 3'b111);
-      wait_cycles(150);
+      wait_cycles(70);
+      clear_with_read(limit % 2, value);
+      wait_cycles(70);
       cores_stop();
       drain();
-      $display("[%0d] timeout: TIMEOUT %0d, %0d issued calls timed out", edge_count, limit, issued_expired - expired_before);
+      $display("[%0d] timeout: TIMEOUT %0d, %0d issued calls timed out, %s read %0d as it was cleared", edge_count, limit,
+               issued_expired - expired_before, counter_name(limit % 2), value);
     end
     check_counters();
 
@@ -3151,18 +3593,48 @@ module hdu_tb;
   endtask
 
   // AXI4-Lite reset alone for 8 clk_axi cycles, with a read in the first cycle after it
-  task automatic axi_reset_alone(string name);
+  // With clear_at_release, a clear of COUNT_STRAY goes with that read. With clear_delay 0 or more, the reset
+  // comes that many clk edges after a clear of COUNT_STRAY has been offered.
+  task automatic axi_reset_alone(string name, bit clear_at_release = 0, int clear_delay = -1);
     logic [31:0] value;
     logic [1:0] response;
+    logic [1:0] clear_response;
     int held = 0;
-    axi_wait();
-    assert_axi_reset();
-    $display("[%0d] %s: axil_aresetn low for 8 clk_axi cycles", edge_count, name);
+    int offered;
+    if (clear_delay < 0) begin
+      axi_wait();
+      assert_axi_reset();
+      $display("[%0d] %s: axil_aresetn low for 8 clk_axi cycles", edge_count, name);
+    end else begin
+      axi_wait();
+      fork
+        write_access(COUNT_STRAY, 32'h0, 4'hF, clear_response);
+      join_none
+      while (write_state != 2)
+        @(posedge clk);
+      offered = edge_count;
+      wait_cycles(clear_delay);
+      assert_axi_reset();
+      $display("[%0d] %s: axil_aresetn low for 8 clk_axi cycles, %0d clk edges after a clear of COUNT_STRAY was offered",
+               edge_count, name, edge_count - offered);
+    end
     repeat (8) axi_wait();
-    read_access(CONTROL, value, response, 1);
+    if (clear_delay >= 0)
+      $display("[%0d] %s: the clear was %s and %s", edge_count, name,
+               write_accepted_at >= offered ? $sformatf("accepted at clk edge %0d", write_accepted_at) : "not accepted",
+               clear_response == ABANDONED ? "lost its response" : "answered");
+    fork
+      if (clear_at_release)
+        write_access(COUNT_STRAY, 32'h0, 4'h1, clear_response, 1);
+      read_access(CONTROL, value, response, 1);
+    join
     if (response != OKAY)
       fail($sformatf("first read after the AXI4-Lite reset answered %0d", response));
-    $display("[%0d] %s: first access after the reset returned CONTROL %08h", edge_count, name, value);
+    if (clear_at_release && write_accepted_at != read_accepted_at)
+      fail($sformatf("the clear of COUNT_STRAY offered with the release was accepted at clk edge %0d, the read at %0d",
+                     write_accepted_at, read_accepted_at));
+    $display("[%0d] %s: first access after the reset returned CONTROL %08h%s", edge_count, name, value,
+             clear_at_release ? ", with a clear of COUNT_STRAY" : "");
     read_register(TIMEOUT, value);
     read_register(ROUTE0, value);
     wait_cycles(200);
@@ -3170,6 +3642,122 @@ module hdu_tb;
       if (core_req_valid[c])
         held++;
     $display("[%0d] %s: %0d cores waiting for enable, %0d calls still open", edge_count, name, held, open_calls);
+  endtask
+
+  // Beat 0 placed around edge E of an AXI4-Lite reset alone
+  // E is the first clk_axi edge after edge 2, where the domain's reset register falls, and the tiles
+  // clear their copies of the routing table two edges later. ROUTE0 routes the helper to port 0 before
+  // the reset and to port 1 after it, so the port that a call reaches shows which table its beat 0 saw.
+  localparam logic [31:0] PLACED_HELPER = 32'd28;
+  int placed_push_delay = 0;
+  int placed_latest = -100;
+
+  function automatic string table_edge_name(int offset);
+    if (offset == 0)
+      return "E";
+    return (offset < 0) ? $sformatf("E-%0d", -offset) : $sformatf("E+%0d", offset);
+  endfunction
+
+  // Push a call to the placed helper so that the core first offers its beat 0 at offer_at
+  task automatic placed_call(int core, logic [7:0] thread, int offer_at);
+    while (edge_count < offer_at - placed_push_delay)
+      @(posedge clk);
+    cores.script[core].push_back(scripted_call(PLACED_HELPER, thread));
+  endtask
+
+  task automatic wait_core_completed(int core, int completed, int limit = 200);
+    int waited = 0;
+    while (completed_by_core[core] == completed && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Offer beat 0 at E + offset, with E at edge phase_edge (3 or 4) of the reset
+  task automatic beat0_at_table_reset(int index, int offset, int phase_edge);
+    int core = 4 * (index % 8) + 1 + index / 8;
+    logic [7:0] thread = 8'(100 + index);
+    int completed = completed_by_core[core];
+    int issued = issued_by_core[core];
+    int reset_at;
+    int table_edge;
+    int accepted;
+    int enabled_at;
+    string offered;
+    string outcome;
+    logic [1:0] response;
+
+    // Place the reset so that E falls on a clk_axi edge of the wanted phase
+    write_register(ROUTE0, route_entry(PLACED_HELPER, 0));
+    reset_at = edge_count + 8;
+    if ((reset_at + 1 + phase_edge) % 2 != axi_parity)
+      reset_at++;
+    table_edge = reset_at + 1 + phase_edge;
+    axi_reset_at = reset_at;
+    placed_call(core, thread, table_edge + offset);
+
+    // Release with the new route to port 1, then enable calls
+    while (edge_count < reset_at + 16)
+      @(posedge clk);
+    axi_wait();
+    write_access(ROUTE0, route_entry(PLACED_HELPER, 1), 4'hF, response, 1);
+    axi_reset_at = NEVER;
+    enable();
+    enabled_at = write_accepted_at;
+    wait_core_completed(core, completed);
+
+    offered = $sformatf("axireset: beat 0 offered at %s, E at edge %0d of axil_aresetn,", table_edge_name(offset),
+                        phase_edge);
+    if (completed_by_core[core] == completed) begin
+      fail($sformatf("%s never completed", offered));
+      return;
+    end
+    if (offer_edge[core] != table_edge + offset || axi_reset_fall + phase_edge != table_edge ||
+        next_axi_edge(axi_reset_fall + 2, 1) != table_edge)
+      fail($sformatf("%s came at clk edge %0d with edge 0 at %0d, placed at %0d and %0d (bench error)", offered,
+                     offer_edge[core], axi_reset_fall, table_edge + offset, reset_at + 1));
+    accepted = beat_started[core];
+    if (issued_by_core[core] != issued)
+      outcome = $sformatf("reached port %0d", last_port[core]);
+    else if (last_retval[core] == RETVAL_ENOSYS)
+      outcome = "completed -ENOSYS";
+    else
+      outcome = $sformatf("completed %016h", last_retval[core]);
+    offered = $sformatf("%s was accepted at %s", offered, table_edge_name(accepted - table_edge));
+
+    // Judge the outcome by the table that beat 0 saw
+    if (accepted <= table_edge + 2) begin
+      if (outcome != "reached port 0")
+        fail($sformatf("%s, before the routing table copies were cleared, and the call %s, expected port 0", offered,
+                       outcome));
+      if (accepted - table_edge > placed_latest)
+        placed_latest = accepted - table_edge;
+    end else if (accepted <= enabled_at) begin
+      fail($sformatf("%s, after the routing table copies were cleared and before calls were enabled again at clk edge %0d",
+                     offered, enabled_at));
+    end else if (outcome != "reached port 1") begin
+      fail($sformatf("%s, after calls were enabled again, and the call %s, expected port 1", offered, outcome));
+    end
+    $display("[%0d] %s and %s", edge_count, offered, outcome);
+  endtask
+
+  // Every offset from E-2 to E+4, with E at edge 3 and at edge 4
+  task automatic beat0_at_table_resets();
+    int core = 1;
+    int completed = completed_by_core[core];
+    int push_at = edge_count + 4;
+
+    // Measure a call from its push to its first offer
+    placed_call(core, 8'd99, push_at);
+    wait_core_completed(core, completed);
+    placed_push_delay = offer_edge[core] - push_at;
+    $display("[%0d] axireset: a call first offers beat 0 %0d clk edges after its push", edge_count, placed_push_delay);
+
+    for (int phase_edge = 3; phase_edge <= 4; phase_edge++)
+      for (int offset = -2; offset <= 4; offset++)
+        beat0_at_table_reset(7 * (phase_edge - 3) + offset + 2, offset, phase_edge);
+    $display("[%0d] axireset: beat 0 placed at E-2 to E+4 of 14 resets, accepted with the old table up to %s",
+             edge_count, table_edge_name(placed_latest));
   endtask
 
   // Routing tables, AXI4-Lite resets alone, and a table write during rst_n
@@ -3203,7 +3791,16 @@ module hdu_tb;
     cores_call_table();
     progress("axireset", 300);
     for (int half = 0; half < 2; half++) begin
-      axi_reset_alone("axireset");
+      // Strays across the first reset, which must leave the counters counting
+      // The second clears COUNT_STRAY with its first access, when no stray is on its way.
+      if (half == 0)
+        fork
+          for (int i = 0; i < 40; i++) begin
+            inject_strays(1, i % PORTS);
+            wait_cycles(4);
+          end
+        join_none
+      axi_reset_alone("axireset", half == 1);
       write_table_entries(half, 2, -1);
       enable();
       $display("[%0d] axireset: only the %0s entries written again, calls enabled", edge_count, half ? "odd" : "even");
@@ -3213,11 +3810,23 @@ module hdu_tb;
     cores_call(0, CORES - 1, 3'b111);
     progress("axireset", 200);
 
-    // Write a new route while the core domain is in reset
+    // AXI4-Lite reset while a clear of COUNT_STRAY waits for acceptance or for its response
+    // Strays come only well before the reset, so that the clear acting and not acting give exact counts.
+    for (int delay = 0; delay < 8; delay += 2) begin
+      inject_strays(6, delay % PORTS);
+      wait_cycles(60);
+      axi_reset_alone("axireset", 0, delay);
+      write_routes();
+      enable();
+      check_counters();
+    end
+
+    // Write a new route and clear COUNT_STRAY while the core domain is in reset
     rst_n <= 1'b0;
     $display("[%0d] axireset: rst_n low, writing ROUTE15", edge_count);
     wait_cycles(2);
     write_register(ROUTE0 + 12'd60, route_entry(LATE_ROUTE_HELPER, 2));
+    write_register(COUNT_STRAY, 32'h0);
     wait_cycles(8);
     rst_n <= 1'b1;
     read_register(ROUTE0 + 12'd60, value);
@@ -3231,6 +3840,7 @@ module hdu_tb;
                helper_requests[int'(LATE_ROUTE_HELPER)]);
     drain();
     route_rounds("axireset");
+    beat0_at_table_resets();
     check_counters();
   endtask
 
@@ -3440,6 +4050,118 @@ module hdu_tb;
              edge_count, sweep_core_first[0], sweep_core_first[1], sweep_axi_first[0], sweep_axi_first[1]);
     drain();
     check_counters();
+    reset_counter_clears();
+    drain();
+    check_counters();
+  endtask
+
+  // Counter clears around each kind of reset, on an idle block with stray responses
+  task automatic reset_counter_clears();
+    logic [31:0] value;
+    logic [1:0] write_response_value;
+    logic [1:0] read_response_value;
+    int clear_at;
+
+    // rst_n alone with a clear accepted while it is asserted, which answers OKAY and changes nothing after it
+    inject_strays(20, 1);
+    wait_cycles(40);
+    rst_n <= 1'b0;
+    fork
+      begin
+        wait_cycles(12);
+        rst_n <= 1'b1;
+        wait_cycles(1);
+        inject_strays(30, 0);
+      end
+      begin
+        wait_cycles(2);
+        clear_with_read(2, value);
+      end
+    join
+    if (write_accepted_at < reset_fall + 3 || write_accepted_at >= rst_release)
+      fail($sformatf("resets: the clear meant for the middle of rst_n was accepted at clk edge %0d, rst_n low at edges %0d to %0d (bench error)",
+                     write_accepted_at, reset_fall, rst_release - 1));
+    else if (value != 32'h0)
+      fail($sformatf("resets: COUNT_STRAY read %0d at clk edge %0d of rst_n, expected 0", value, write_accepted_at - reset_fall));
+    $display("[%0d] resets: clear of COUNT_STRAY accepted at clk edge %0d of rst_n, read %0d", edge_count,
+             write_accepted_at - reset_fall, value);
+    wait_cycles(60);
+    check_counters();
+
+    // rst_n alone released about the edge of a clear with a read, in the first clk_axi cycles after it
+    // Strays start with the release. The counters stay in reset through edge 1 of the release, and the
+    // first stray is taken at edge 3, so a read accepted up to edge 3 returns 0.
+    for (int delay = 0; delay < 10; delay++) begin
+      int counter = (delay + 2) % COUNTERS;
+      inject_strays(10, 2);
+      wait_cycles(30);
+      rst_n <= 1'b0;
+      wait_cycles(10);
+      axi_wait();
+      fork
+        begin
+          wait_cycles(delay);
+          rst_n <= 1'b1;
+          wait_cycles(1);
+          inject_strays(40, delay % PORTS);
+        end
+        clear_with_read(counter, value, 4'(1 << (delay % 4)));
+      join
+      clear_at = write_accepted_at - rst_release;
+      if (clear_at <= 3 && value != 32'h0)
+        fail($sformatf("resets: %s read %0d at clk edge %0d of the rst_n release, expected 0", counter_name(counter),
+                       value, clear_at));
+      $display("[%0d] resets: clear of %s with a read at clk edge %0d of the rst_n release, read %0d", edge_count,
+               counter_name(counter), clear_at, value);
+      wait_cycles(60);
+      check_counters();
+    end
+
+    // axil_aresetn alone inside a stray stream, released with a clear and a read
+    // The read at the release returns every stray since the clear before the reset, so the reset neither
+    // cleared nor stopped the counter. A later read returns the strays since the release clear.
+    inject_strays(160, 0);
+    wait_cycles(8);
+    clear_with_read(2, value);
+    clear_at = write_accepted_at;
+    assert_axi_reset();
+    wait_cycles(16);
+    fork
+      write_access(COUNT_STRAY, 32'h0, 4'h2, write_response_value, 1);
+      read_access(COUNT_STRAY, value, read_response_value, 1);
+    join
+    if (write_accepted_at != read_accepted_at || write_response_value != OKAY || read_response_value != OKAY)
+      fail($sformatf("resets: clear and read of COUNT_STRAY with the axil_aresetn release accepted at clk edges %0d and %0d, answered %0d and %0d",
+                     write_accepted_at, read_accepted_at, write_response_value, read_response_value));
+    check_stream_read("axil_aresetn release", value, clear_at, write_accepted_at);
+    $display("[%0d] resets: clear of COUNT_STRAY with the axil_aresetn release at clk edge %0d, %0d edges after the one before, read %0d",
+             edge_count, write_accepted_at, write_accepted_at - clear_at, value);
+    clear_at = write_accepted_at;
+    read_register(COUNT_STRAY, value);
+    check_stream_read("after the axil_aresetn release", value, clear_at, read_accepted_at);
+    $display("[%0d] resets: COUNT_STRAY read %0d at clk edge %0d", edge_count, value, read_accepted_at);
+    drain();
+    check_counters();
+
+    // Both resets, released together with a clear and a read in the first clk_axi cycle after them
+    rst_n <= 1'b0;
+    assert_axi_reset();
+    wait_cycles(17);
+    fork
+      begin
+        rst_n <= 1'b1;
+        wait_cycles(1);
+        inject_strays(40, 1);
+      end
+      write_access(COUNT_STRAY, 32'h0, 4'h8, write_response_value, 1);
+      read_access(COUNT_STRAY, value, read_response_value, 1);
+    join
+    if (write_accepted_at != read_accepted_at || write_response_value != OKAY || read_response_value != OKAY)
+      fail($sformatf("resets: clear and read of COUNT_STRAY with the joint release accepted at clk edges %0d and %0d, answered %0d and %0d",
+                     write_accepted_at, read_accepted_at, write_response_value, read_response_value));
+    $display("[%0d] resets: clear of COUNT_STRAY with the joint release at clk edge %0d after it, read %0d", edge_count,
+             write_accepted_at - rst_release, value);
+    sweep_configure();
   endtask
 
   // One reset alone at exactly its minimum length
@@ -3551,6 +4273,90 @@ module hdu_tb;
              parity_word(), stray_seen, calls_completed);
   endtask
 
+  // Check a read of COUNT_STRAY at edge R after a clear at W, in a stray stream
+  // The read returns the strays accepted at edges W-5 to R-6. The stream must also cover edge W-6, whose
+  // stray a clear one edge early would keep.
+  function automatic void check_stream_read(string name, logic [31:0] value, int clear_at, int read_at);
+    int first = clear_at - RESPONSE_COUNT_DELAY - 1;
+    int last = read_at - RESPONSE_COUNT_DELAY - 1;
+    int expected = counted_between(2, clear_at, read_at - 1);
+    if (read_at < clear_at || !stream_ran(first, last))
+      fail($sformatf("%s: no stray at every clk edge from %0d to %0d, for the clear at %0d and the read at %0d (bench error)",
+                     name, first, last, clear_at, read_at));
+    else if (value != 32'(expected))
+      fail($sformatf("%s: COUNT_STRAY read %0d at clk edge %0d after its clear at edge %0d, with one stray every clk edge, expected %0d",
+                     name, value, read_at, clear_at, expected));
+  endfunction
+
+  // Counter clears on an idle block
+  task automatic directed_counter_clears();
+    logic [31:0] value;
+    logic [1:0] response;
+    int clear_at = -1;
+    int read_at;
+    bit [1:0] phases = '0;
+
+    // Write with no strobes, and write the read-only ID and HELD, none of which clears
+    inject_strays(6, 1);
+    wait_cycles(60);
+    write_access(COUNT_STRAY, 32'hFFFF_FFFF, 4'h0, response);
+    check_counters(0, "after a write to COUNT_STRAY with no strobes");
+    write_register(HELD, 32'hFFFF_FFFF);
+    write_register(12'h000, 32'hFFFF_FFFF);
+    read_register(12'h000, value);
+    read_register(HELD, value);
+    if (value != 32'h0)
+      fail($sformatf("HELD %0d after a write to it on an idle block", value));
+    check_counters(0, "after writes to HELD and ID");
+
+    // Clear with each strobe alone and any data, and clear the other counters beside it
+    for (int b = 0; b < 4; b++) begin
+      write_register(COUNT_TIMEOUT, 32'hFFFF_FFFF, 4'(1 << b));
+      write_register(COUNT_LATE, 32'h0, 4'(1 << (3 - b)));
+      check_counters(0, "after clears of COUNT_TIMEOUT and COUNT_LATE");
+      write_register(COUNT_STRAY, b[0] ? 32'h0 : 32'hFFFF_FFFF, 4'(1 << b));
+      check_counters(0, $sformatf("after a clear of COUNT_STRAY with strobes %04b", 4'(1 << b)));
+      inject_strays(3 + b, b % PORTS);
+      wait_cycles(60);
+    end
+    $display("[%0d] directed: writes with no strobes, to ID and to HELD cleared nothing, each strobe alone cleared",
+             edge_count);
+
+    // One stray at every clk edge, cleared at clk_axi edges of both axil_phase values
+    // Even steps read the counter at the clear's own edge and get the strays since the clear before.
+    // Odd steps read it at a later clk_axi edge and get the strays since the clear.
+    inject_strays(400, 0);
+    wait_cycles(8);
+    for (int step = 0; step < 8; step++) begin
+      repeat (step % 3) axi_wait();
+      if (step % 2 == 0) begin
+        clear_with_read(2, value, 4'(1 << (step / 2)), step % 4 == 0 ? 32'h0 : 32'hFFFF_FFFF);
+        if (clear_at >= 0)
+          check_stream_read($sformatf("stream step %0d", step), value, clear_at, write_accepted_at);
+        $display("[%0d] directed: COUNT_STRAY cleared with a read at clk edge %0d, axil_phase %b, read %0d", edge_count,
+                 write_accepted_at, write_accepted_phase, value);
+      end else begin
+        fork
+          write_access(COUNT_STRAY, 32'h0, 4'hF, response);
+          begin
+            repeat (step / 2 + 1) axi_wait();
+            read_access(COUNT_STRAY, value, response);
+          end
+        join
+        read_at = read_accepted_at;
+        check_stream_read($sformatf("stream step %0d", step), value, write_accepted_at, read_at);
+        $display("[%0d] directed: COUNT_STRAY cleared at clk edge %0d, axil_phase %b, read %0d at edge %0d", edge_count,
+                 write_accepted_at, write_accepted_phase, value, read_at);
+      end
+      clear_at = write_accepted_at;
+      phases[write_accepted_phase] = 1'b1;
+    end
+    if (phases != 2'b11)
+      fail($sformatf("stream clears came only at clk_axi edges with axil_phase %b (bench error)", phases[1]));
+    drain();
+    check_counters();
+  endtask
+
   // Registers, routing rules, latencies and the review cases
   task automatic test_directed();
     logic [31:0] value;
@@ -3592,6 +4398,7 @@ module hdu_tb;
     write_register(TIMEOUT, 32'h1000);
     check_counters();
     $display("[%0d] directed: register map checked", edge_count);
+    directed_counter_clears();
 
     // Routing rules and uncontended latency
     configure();
