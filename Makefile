@@ -10,18 +10,17 @@ SIGNOFF_OUT = build/signoff-runs
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
-include eco/eco.mk
 include scripts/checks.mk
 
-.PHONY: all ci function function-tile function-eco early early-tile early-top floorplan-check equivalence-placed signoff \
-  own-checks-eco build-dir
+.PHONY: all ci function function-tile early early-tile early-top floorplan-check equivalence-placed signoff \
+  build-dir
 
 # Build folder
 # A clean checkout has no build link, so the folder is made in place.
 build-dir:
 	@test -e build || mkdir -p build
 
-all: build-dir hdu_tile-gds hdu_top-gds hdu_top_eco-gds
+all: build-dir hdu_tile-gds hdu_top-gds
 
 # Testbench, coverage and mutants on RTL
 function: build-dir
@@ -29,10 +28,6 @@ function: build-dir
 
 function-tile: build-dir
 	$(SIGNOFF) run signoff/hdu_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_tile
-
-# Revision 2's patched sources and bench
-function-eco: build-dir eco-sources
-	$(SIGNOFF) run signoff/hdu_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco
 
 # Constraints and taps on the placed levels
 early-tile: build-dir hdu_tile-place
@@ -54,27 +49,19 @@ equivalence-placed: hdu_tile-place hdu_top-place
 	$(MAKE) --no-print-directory equivalence-top TOP_NETLIST=build/hdu_top/5_scan_enable.v
 
 # Landing checks
-ci: function function-tile function-eco bench-cases eco-bench-cases reset-starts reset-starts-case early floorplan-check equivalence-placed formal formal-cases \
+ci: function function-tile bench-cases reset-starts reset-starts-case early floorplan-check equivalence-placed formal formal-cases \
   model-test
 	@echo "ci: every landing check ran"
 
-# Whole sign-off at both levels and of the ECO'd top, then the own checks on the ECO'd top
+# Whole sign-off at both levels, then the own checks
 # The runs go one at a time. Two runs of the top's size side by side took all of the machine's 47 GB,
 # and the kernel ended one of them.
-ECO_RUN = $(SIGNOFF_RUNS)/hdu_top_eco
-ECO_OWN_OUT = build/signoff-own-eco
-
-signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps hdu_top_eco-gds eco-sources eco-synth
+signoff: build-dir hdu_tile-gds hdu_top-gds hdu_top-bumps
 	@status=0; \
 	$(SIGNOFF) run signoff/hdu_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/hdu_top.toml || status=1; \
-	$(SIGNOFF) run signoff/hdu_top_eco.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-# The project's own checks on the delivered top, the ECO'd one
-own-checks-eco:
-	@$(MAKE) --no-print-directory own-checks TOP_RUN=$(ECO_RUN) OWN_OUT=$(ECO_OWN_OUT)
 
 # Power-up from drawn start states: the reset run from RESET_STARTS_SEEDS random start states in each of
 # its three power-up forms, all of which must pass, and the same sweep on a divider that only a joint
@@ -158,34 +145,20 @@ bench-cases: build-dir
 	test $$count -gt 0 || { echo "bench-cases: no case in $(BENCH_CASES)"; status=1; }; \
 	exit $$status
 
-# The same on revision 2: each case is a patch of the patched copies
-.PHONY: eco-bench-cases
-eco-bench-cases: build-dir eco-sources
-	@$(MAKE) --no-print-directory bench-cases BENCH_SOURCES=$(ECO_SOURCES) BENCH_CASES=tests/cases/eco_bench_cases.tsv \
-	  BENCH_CASES_DIR=build/eco-bench-cases
-
 # Hand-off views for chip integration
 # The parasitics come from the sign-off command's own extraction, so make signoff must have run on
 # these layouts. Each level's views and constraints are built and checked before anything is copied.
 HANDOFF = build/handoff
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk
 
-# The delivered top is the ECO'd one. Its views are written from its folder, whose layout the ECO
-# stage made, so that make is told not to remake the layout there (-o). Its pins must be release
-# 1.1's, whose abstract is written for the comparison.
-ECO_HANDOFF = B=$(ECO_RESULTS) SIGNOFF_PARASITICS=$(ECO_RUN)/parasitics \
-  $(foreach file,final.odb final.def final.v,-o $(ECO_RESULTS)/$(file))
-
 .PHONY: handoff
-handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps hdu_top_eco-gds
+handoff: hdu_tile-gds hdu_top-gds hdu_top-bumps
 	$(HANDOFF_MAKE) LEVEL=hdu_tile NUM_CORES=$(THREADS) handoff-views
-	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) build/hdu_top/hdu_top.lef
-	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) $(ECO_HANDOFF) handoff-views
-	$(PYTHON) scripts/lef_pins.py build/hdu_top/hdu_top.lef $(ECO_RESULTS)/hdu_top.lef
+	$(HANDOFF_MAKE) LEVEL=hdu_top NUM_CORES=$(THREADS) handoff-views
 	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-constraints
-	$(HANDOFF_MAKE) LEVEL=hdu_top $(ECO_HANDOFF) handoff-constraints
+	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-constraints
 	rm -rf $(HANDOFF)
-	$(HANDOFF_MAKE) LEVEL=hdu_top $(ECO_HANDOFF) handoff-copy HANDOFF_DIR=$(HANDOFF)
+	$(HANDOFF_MAKE) LEVEL=hdu_top handoff-copy HANDOFF_DIR=$(HANDOFF)
 	$(HANDOFF_MAKE) LEVEL=hdu_tile handoff-copy HANDOFF_DIR=$(HANDOFF)/tile
 	cp signoff/hdu_top_bumps.toml $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
