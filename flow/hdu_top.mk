@@ -56,6 +56,9 @@ export PIN_WEST = scan_*
 export PIN_CLOCK = clk
 export PIN_RESET = rst_n
 export PIN_CORNER_AVOIDANCE = 1.0
+# The east and west pins keep release 1.1's positions, which every later release has had
+export PIN_POSITIONS = flow/hdu_top_pins.tcl
+$(or $(B),build/$(LEVEL))/hash/1_floorplan: $(PIN_POSITIONS)
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

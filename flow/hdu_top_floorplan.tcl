@@ -235,4 +235,22 @@ set_io_pin_constraint -pin_names [ports_matching $::env(PIN_WEST)] \
 place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layers \
   -corner_avoidance $::env(PIN_CORNER_AVOIDANCE)
 
+# Put the east and west pins back where the released top has them, since the placer's
+# choice follows the netlist and a chip routed to the block expects them unchanged
+if {$::env(PIN_POSITIONS) ne ""} {
+  source $::env(PIN_POSITIONS)
+  set tech [ord::get_db_tech]
+  foreach pin $released_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  puts "pins: [llength $released_pins] pins put back from $::env(PIN_POSITIONS)"
+}
+
 save_stage 1_floorplan
