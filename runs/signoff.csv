@@ -17,34 +17,17 @@ hdu_tile,wire_length_um,250022
 hdu_top,bench_dispatch_per_kcycle,2885
 hdu_top,bench_virus_end_ns,2259.6
 hdu_top,bench_virus_start_ns,243.6
-hdu_top,cell_area_um2,8238.28
+hdu_top,cell_area_um2,8327.35
 hdu_top,core_area_um2,90515.7
 hdu_top,die_area_um2,91185.7
-hdu_top,excepted_endpoints,937
+hdu_top,excepted_endpoints,939
 hdu_top,exceptions,6
-hdu_top,hold_slack_ns,0.009622
+hdu_top,hold_slack_ns,0.008857
 hdu_top,max_delays_ns,2.2396
 hdu_top,multicycles,3
 hdu_top,period_ns,1.1198
-hdu_top,power_mw,152.321
-hdu_top,setup_slack_ns,0.005562
-hdu_top,synth_cells,29845
+hdu_top,power_mw,151.536
+hdu_top,setup_slack_ns,0.012348
+hdu_top,synth_cells,29583
 hdu_top,timed_endpoints,55722
-hdu_top,wire_length_um,1.06724e+06
-hdu_top_eco,bench_dispatch_per_kcycle,2885
-hdu_top_eco,bench_virus_end_ns,2259.6
-hdu_top_eco,bench_virus_start_ns,243.6
-hdu_top_eco,cell_area_um2,8251.01
-hdu_top_eco,core_area_um2,90515.7
-hdu_top_eco,die_area_um2,91185.7
-hdu_top_eco,excepted_endpoints,937
-hdu_top_eco,exceptions,6
-hdu_top_eco,hold_slack_ns,0.009618
-hdu_top_eco,max_delays_ns,2.2396
-hdu_top_eco,multicycles,3
-hdu_top_eco,period_ns,1.1198
-hdu_top_eco,power_mw,152.327
-hdu_top_eco,setup_slack_ns,0.005563
-hdu_top_eco,synth_cells,29583
-hdu_top_eco,timed_endpoints,55722
-hdu_top_eco,wire_length_um,1.06817e+06
+hdu_top,wire_length_um,1.03832e+06
