@@ -7,8 +7,11 @@ Each row below gives a case that failed, its severity, the change made (or
 the reason for none) and the test or run that covers it. Rows 1 to 12 came
 from that review. Rows 13 to 16 are later findings against the fixed
 architecture. Rows 17 to 21 came from the review of revision 2's change
-(the event counter clear and the new ``ID``) before it was made. *Masbate-HDU specification* and *Masbate-HDU interface*
-describe the design with every fix in place.
+(the event counter clear and the new ``ID``) before it was made. Rows 20
+and 21 concern the functional ECO by which releases 1.2 and 1.3 made
+revision 2 on release 1.1's routed top; from release 1.4 the top is laid
+out from revision 2's RTL. *Masbate-HDU specification* and *Masbate-HDU
+interface* describe the design with every fix in place.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +211,7 @@ describe the design with every fix in place.
        of that edge, and the interface states the edge.
      - ``directed``: a stray response at every ``clk`` edge, cleared eight
        times at ``clk_axi`` edges of both ``axil_phase`` values, each read
-       R checked to return exactly R-W. ``make eco-bench-cases`` shows it
+       R checked to return exactly R-W. ``make bench-cases`` shows it
        failing on a clear at two edges, at the edge before, and on
        ``axil_phase``.
    * - 18
@@ -222,7 +225,7 @@ describe the design with every fix in place.
        cases where requests meet gives the outcome.
      - ``directed`` and ``timeout``: clears with a read accepted at the same
        edge, on the stray stream and under traffic, with every counter's
-       total checked exactly. ``make eco-bench-cases`` shows it failing on
+       total checked exactly. ``make bench-cases`` shows it failing on
        a clear that drops the events of its edge.
    * - 19
      - A clear in flight at ``axil_aresetn``. The write's ready register can
@@ -238,7 +241,7 @@ describe the design with every fix in place.
      - ``axireset``: ``axil_aresetn`` alone in mid-traffic, and four times
        0 to 6 ``clk`` edges after a clear was offered, each total checked
        against both outcomes (both were seen). ``resets``: a clear with the
-       release of each reset. ``make eco-bench-cases`` shows it failing on
+       release of each reset. ``make bench-cases`` shows it failing on
        a design in which ``axil_aresetn`` clears the counters.
    * - 20
      - An ECO that copies the changed registers' whole fan-in cones from the
@@ -292,6 +295,6 @@ The testbench runs that cover rows 1 to 9 and 13 to 16 (``backpressure``,
 own document) all pass on the RTL. Both protocol models pass, and they report
 the faults of rows 2 and 8 when those are put back. Rows 10 and 11 rest on
 layout runs, which are recorded under ``runs/``: the allocation loop met
-timing with +109 ps at placement, and the worst tile placement drops 1.26%
-at 1.25 times the virus power, over the virus traffic alone, in the flat
-analysis of the delivered layouts (R118), against 3%.
+timing with +109 ps at placement, and the worst tile placement drops
+1.26% at 1.25 times the virus power, over the virus traffic alone, in the
+flat analysis of the delivered layouts (R123), against 3%.

@@ -113,16 +113,14 @@ parasitics from the sign-off command's own extraction, so the sign-off must
 have run on the layouts that are handed off. It stops with a message when
 they are missing or older than the routed layout.
 
-From release 1.2 the top that you receive is revision 2, the ECO'd top
-(``build/hdu_top_eco``, sign-off configuration ``hdu_top_eco``). It is release
-1.1's routed top with the counter clear and the new ID added, and from release
-1.3 with the call ports closed earlier in an ``axil_aresetn`` reset, so its
-outline, pins, tiles, bumps, timing budgets and hand-off constraints are those
-of release 1.1. ``make handoff`` compares the pins of its abstract with those
-of release 1.1's top, pin by pin and shape by shape, and stops on any
-difference. A chip that was floorplanned and routed to release 1.1 takes
-revision 2 without changes at its boundary. Replace the GDS, netlist, Liberty
-views and parasitics, which do change.
+The top that you receive is revision 2 (``build/hdu_top``, sign-off
+configuration ``hdu_top``). Its outline, pins, tiles, bumps, timing budgets
+and hand-off constraints are those of release 1.1 and of the ECO'd top of
+releases 1.2 and 1.3: the flow puts its east and west pins back where
+release 1.1 has them, shape by shape, so a chip that was floorplanned and
+routed to any of those releases takes release 1.4 without changes at its
+boundary. Replace the GDS, netlist, Liberty views and parasitics, which do
+change.
 
 Software tells the revisions apart by reading ``ID`` after ``axil_aresetn``
 has been released: revision 1 reads ``0x4844_5501`` and revision 2 reads

@@ -7,9 +7,8 @@ three accelerators (checksum difference, timestamp, redirect) and returns the
 ports and registers of ``hdu_top``, and at the ports of the hardened tile
 ``hdu_tile``, in enough detail to build a testbench from it.
 
-It describes revision 2 of the block, which release 1.3 delivers. Revision 2
-differs from revision 1 (releases 1.0 to 1.1) in its register file and in
-when ``core_req_ready`` falls in an ``axil_aresetn`` reset alone:
+It describes revision 2 of the block, which release 1.4 delivers. Revision 2
+differs from revision 1 (releases 1.0 to 1.1) in two registers:
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +24,6 @@ when ``core_req_ready`` falls in an ``axil_aresetn`` reset alone:
      - with any ``axil_wstrb`` bit set, clears that counter at the write's
        acceptance edge and answers OKAY (section Clearing the event
        counters); with all strobes low, changes nothing and answers OKAY
-   * - ``core_req_ready`` in an ``axil_aresetn`` reset alone
-     - low after edge 5 or 6 (section Reset behaviour), so a beat 0
-       accepted at that edge sees the cleared routing table and its call
-       completes -ENOSYS
-     - low after edge 4, so every accepted call sees the table as it stood
-   * - Everything else: ports, pins, timing budgets, resets, other
-       registers
-     - as described here
-     - the same
 
 Software tells the revisions apart by ``ID``.
 

@@ -14,20 +14,18 @@ which the throughput goal needs, grew the synthesized tile to 26,733 cells,
 and the top synthesizes to about 29,500 cells of its own (see the run
 records).
 
-This document describes revision 2 of the block, which release 1.3
+This document describes revision 2 of the block, which release 1.4
 delivers. Revision 2 adds a clear of the three event counters by a register
 write, reads ``0x4844_5502`` from ``ID`` and closes the tiles' call ports
-before their routing tables clear in an ``axil_aresetn`` reset alone. It is
-made by a functional ECO
-on release 1.1's routed top, so its tiles, outline, pins, placed cells and
-clock tree are those of release 1.1 (section Revision 2 by ECO).
+before their routing tables clear in an ``axil_aresetn`` reset alone
+(section Revision 2). Its tiles, outline and pins are those of release 1.1.
 
 .. list-table:: Revision 2 against revision 1
    :header-rows: 1
 
    * - Item
      - Revision 1 (releases 1.0 to 1.1)
-     - Revision 2 (release 1.3)
+     - Revision 2 (from release 1.2)
    * - ``ID``
      - ``0x4844_5501``
      - ``0x4844_5502``
@@ -35,16 +33,7 @@ clock tree are those of release 1.1 (section Revision 2 by ECO).
      - read-only, cleared by ``rst_n``
      - also cleared by a write with any strobe set, at the write's
        acceptance edge
-   * - ``core_req_ready`` in an ``axil_aresetn`` reset alone
-     - falls two ``clk`` edges after the domain's reset register, so a beat
-       0 accepted at that edge looks up the cleared routing table and the
-       call completes -ENOSYS
-     - falls one or two ``clk`` edges earlier, so every accepted call looks
-       up the table as it stood
-   * - Top layout
-     - built by the flow from the frozen RTL
-     - release 1.1's routed top with 138 added cells
-   * - Tiles, pins, outline, clock tree, timing budgets
+   * - Tiles, pins, outline, clock tree structure, timing budgets
      - as listed below
      - unchanged
 
@@ -59,8 +48,7 @@ is built to.
    * - Item
      - Name
    * - Levels (sign-off configurations)
-     - ``hdu_tile``, ``hdu_top`` (revision 1's top), ``hdu_top_eco``
-       (revision 2's top, the delivered one)
+     - ``hdu_tile``, ``hdu_top``
    * - Tile instances
      - ``u_tile0`` to ``u_tile7``, instantiated by name. Tiles 0 to 3 form
        the north row from west to east, tiles 4 to 7 the south row.
@@ -935,34 +923,31 @@ counterexample becomes a directed case. The planned runs are:
   each chain, and a four-state simulation in which no control output is
   unknown after reset.
 
-All twelve runs pass on the frozen RTL, and the sustained workload gives
+All twelve runs pass on the RTL, and the sustained workload gives
 2,885 calls per 1,000 cycles (2,860 before the power-up reset grew by one
 cycle with the synchronizer). Results on netlists are in the run records.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``16e4c14`` ("Keep the AXI4-Lite domain's
-reset in clk and hold its outputs low in reset"), the last change to
-``rtl/``. The two changes before it brought ``axil_aresetn`` into ``clk``
-through a synchronizer and moved the AXI4-Lite domain's reset into the
-divider, for the reasons given in Clocks, resets and modes. From the freeze
-on, the landing checks also judge coverage, and a change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit
-message. The outline of each level is fixed with it, as a goal of the
-specification's limits (tile 7,150 to 7,300 um2, top 90,300 to 92,100
-um2).
+The RTL was frozen at commit ``16e4c14`` ("Keep the AXI4-Lite domain's
+reset in clk and hold its outputs low in reset"). The two changes before it
+brought ``axil_aresetn`` into ``clk`` through a synchronizer and moved the
+AXI4-Lite domain's reset into the divider, for the reasons given in Clocks,
+resets and modes. From the freeze on, the landing checks also judge
+coverage, and a change to ``rtl/`` needs a reason from a report, a review
+or a failing test, named in its commit message. The one change since is
+revision 2 (section Revision 2). The outline of each level is fixed with
+the freeze, as a goal of the specification's limits (tile 7,150 to 7,300
+um2, top 90,300 to 92,100 um2).
 
-Revision 2 by ECO
------------------
+Revision 2
+----------
 
-Revision 2 changes the register file after release 1.1 was signed off, so
-it is made the way a frozen block is changed: as an edit of the top's routed
-database, and not by building the top again. The frozen RTL, testbench,
-constraints and flow stay as released, and ``make`` still builds release
-1.1's databases byte for byte. The RTL change and the testbench change are
-patches in ``eco/``, which ``make eco-sources`` applies to copies under
-``build/eco``.
+Revision 2 changes the top's register file and the tiles' enable. The tile
+is unchanged, and the top is laid out from its RTL by the same flow, with
+the east and west pins put back where release 1.1 has them, so that a chip
+routed to release 1.1 takes the block without changes at its boundary.
 
 The clear needs no new register. An accepted write is marked by the write's
 own ready register, which is high for exactly the ``clk_axi`` cycle before
@@ -982,51 +967,10 @@ between the two clocks is, and needs no exception.
 The tiles' copies of the routing table are cleared through one register in
 each tile, two ``clk`` edges after the AXI4-Lite domain's reset register
 ``axil_reset_n`` falls, and a call looks the table up in the cycle after its
-beat 0. The tiles' enable, ``CONTROL.enable`` and ``axil_reset_n``, reaches
-``core_req_ready`` through two registers, so a beat 0 could still be
-accepted at the edge of the clear and would see the cleared table. In
-revision 2 the enable also takes the divider's ``axil_release``, which falls
-one or two ``clk`` edges before ``axil_reset_n``. No beat 0 is then accepted
-after the edge that follows the fall of ``axil_reset_n``, and the clear and
-the writes after the reset keep their timing.
-
-The edit is made at the accumulators' D pins and at the ID constant's term
-of the read multiplexer, so the old adders and the rest of the logic stay:
-
-.. list-table:: The edit (``flow/hdu_top_eco_edit.tcl``)
-   :header-rows: 1
-
-   * - Part
-     - Cells
-   * - Clear decode from the write registers, the AXI4-Lite domain's reset
-       register, the counters' core reset and the divider's gate enable
-     - 11
-   * - A buffer for each group of up to 12 of a clear's 37 or 38 loads
-     - 12
-   * - Gate at each accumulator's D pin: an AND on the sum for the high
-       bits, an AND-OR that takes the total's register on a clear for the
-       low bits (6, 5 and 5)
-     - 112
-   * - ``ID``: the address decode's term moves from bit 0 of the read
-       value to a new OR gate on bit 1, and bit 0's input is tied low
-     - 2
-   * - Tiles' enable: a NOR of the QN outputs of ``axil_reset_n`` and
-       ``axil_release`` replaces ``axil_reset_n`` at the enable's AND
-     - 1
-
-Copying the changed registers' whole fan-in cones from a new synthesis
-would have brought in three 32-bit adders and the read multiplexer again:
-the 98 changed registers' cones hold 508 cells in revision 2's netlist
-(``scripts/fanin_cells.py``), and the old cones would have had to leave a
-placement that the ECO keeps. The edit adds 138 cells, under the goal of
-250.
-
-The ECO stage (``make hdu_top_eco``, ``flow/eco.tcl``) makes one round in
-this order: the fill is removed, an incremental global route is opened, the
-edit is made and its new cells are placed by their neighbours, each clear's
-loads are buffered, detailed placement runs with every start cell locked,
-the wires of each net whose pins changed are destroyed, the incremental
-route is closed, and the detailed route, antenna check, fill, netlist, DEF,
-parasitics and GDS follow. The sign-off configuration ``hdu_top_eco`` has
-the top's limits and bumps, and a frozen table that keeps the ports, pins,
-pin order, outline, placement and clock tree of release 1.1's routed top.
+beat 0. The tiles' enable reaches ``core_req_ready`` through two registers,
+so it is the AND of ``CONTROL.enable``, ``axil_reset_n`` and the divider's
+``axil_release``, which falls one or two ``clk`` edges before
+``axil_reset_n``. No beat 0 is then accepted after the edge that follows
+the fall of ``axil_reset_n``, every accepted call looks up the table as it
+stood when its beat 0 was accepted, and the clear and the writes after the
+reset keep their timing.
