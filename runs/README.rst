@@ -1154,3 +1154,153 @@ this file give the cause and fix of each.
      - 0
      - 91,186
      - ``r99_axil_reset_window.rst``
+   * - R120
+     - tile
+     - whole run with ``--record`` at ``370b68d``, revision 2's RTL and testbench: SIGNOFF PASS, every recorded figure repeats
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r120_top_from_rtl.rst``
+   * - R121
+     - top
+     - whole run on the first layout from revision 2's RTL, stopped after 14 passing groups: 1,296 east and west pins had moved
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 91,186
+     - ``r120_top_from_rtl.rst``
+   * - R122
+     - top
+     - whole run with ``--record`` at ``f531a39``, release 1.1's pins put back: SIGNOFF PASS
+     - +12.3
+     - 0
+     - +8.9 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r120_top_from_rtl.rst``
+   * - R123
+     - tile, top
+     - ``make own-checks`` on R120 and R122: every check passes; flat setup +16.6, flat hold +4.3 (FF), IR sum 1.79%, flat 1.26%
+     - +16.6 (flat)
+     - 0
+     - +4.2 (FF, flat)
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
+   * - R124
+     - top
+     - power and ir of the layout without the hot-spot repair: 1.56% VDD, 1.82% VSS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91,186
+     - ``r120_top_from_rtl.rst``
+   * - R125
+     - top
+     - mutants at ``--seed 2``: 27 of 30, 20 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
+   * - R126
+     - top
+     - ``make ir-draw``: flat analysis of both layouts, worst placement 1.26% after and 1.63% before the repair; IR maps redrawn
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
+   * - R127
+     - tile, top
+     - ``make handoff``: views of both levels; each stand-alone constraint file gives the project's slack (72 comparisons, none failing)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
+   * - R128
+     - tile
+     - ``make THREADS=8 signoff`` in a clean clone of ``9a4eabc``, layouts byte for byte as the main build: SIGNOFF PASS, record compared
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r120_top_from_rtl.rst``
+   * - R129
+     - top
+     - whole run in the clean checkout of R128: SIGNOFF PASS, record compared
+     - +12.3
+     - 0
+     - +8.9 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r120_top_from_rtl.rst``
+   * - R130
+     - tile, top
+     - own checks in the clean checkout of R128: every check passes, as R123
+     - +16.6 (flat)
+     - 0
+     - +4.2 (FF, flat)
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
+   * - R131
+     - tile
+     - ``signoff run --release``: SIGNOFF PASS, the project's row of ``signoff/pending`` alone open
+     - +26.2
+     - 0
+     - +2.4 (FF)
+     - \-
+     - 0
+     - 7,224
+     - ``r120_top_from_rtl.rst``
+   * - R132
+     - top
+     - ``signoff run --release``: SIGNOFF PASS, the project's row of ``signoff/pending`` alone open
+     - +12.3
+     - 0
+     - +8.9 (FF)
+     - \-
+     - 0
+     - 91,186
+     - ``r120_top_from_rtl.rst``
+   * - R133
+     - top
+     - mutants at ``--seed 3``: 29 of 30, 20 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
+   * - R134
+     - top
+     - mutants at ``--seed 4``: 30 of 30, 19 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r120_top_from_rtl.rst``
